@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. specification.rst : Gauley-SCH block specification
+.. ===========================================================================
+
+==========================
+Gauley-SCH specification
+==========================
+
+1 Design
+========
+
+Gauley-SCH is the multicast cell scheduler of a 64-port fabric element. The
+element switches its ports through a three-stage Clos of 8x8 crossbars: eight
+input modules (IM), eight middle modules (CM) and eight output modules (OM),
+with no speedup. Each 16-cycle slot of the 800 MHz fabric clock carries one
+256-byte cell per port, and in every slot the scheduler issues a schedule of up
+to 64 cells. The block is one flat level, ``gauley_sch``, in ASAP7, with about
+50,000 standard cells and 16 SRAM macros.
+
+The ports, streams and registers are specified in the Gauley-SCH interface
+document. This document gives the design behind them: the units, the slot
+pipeline cycle by cycle, the memories and their access budget, clocking,
+reset, modes, floorplan and power.
+
+The algorithm follows "Heuristic Concurrent Dispatching Algorithm for MSM
+Clos-Network Switches" (sections 2.1 and 3.2) and the CRRD-OG discussion of
+"Packet Dispatching Schemes Supporting Uniform and Nonuniform Traffic
+Distribution Patterns". Their unbounded OM output queues are replaced here by
+per-link credits.
+
+2 Units
+=======
+
+The units and their instance counts are listed below. Instance names are those
+of the flattened netlist.
+
+=====================  ======  ===============================  ===========================================
+Module                 Copies  Instances                        Function
+=====================  ======  ===============================  ===========================================
+``gsch_enqueue``       8       ``u_im[i].u_enqueue``            Descriptor buffer, unicast counts, group
+                                                                lookup, multicast queue, head window,
+                                                                prefetch, beat data
+``gsch_matcher``       8       ``u_im[i].u_matcher``            Request, uplink grant and accept for 8
+                                                                unicast queues and MC_WINDOW heads,
+                                                                offer resolution, pointers
+``gsch_mcast_cover``   8       ``u_im[i].u_matcher.u_cover``    Cover check of every head against every
+                                                                CM's availability
+``gsch_link_arbiter``  64      ``u_cm[m].u_link[k].u_arbiter``  Link grant, offer, owner, outstanding count
+``gsch_sched_out``     1       ``u_sched_out``                  Credit input registers, grant, select and
+                                                                copy-mask streams, event counts
+``gsch_ahb_regs``      1       ``u_ahb_regs``                   AHB-Lite slave, registers, counters,
+                                                                group-table staging
+``gsch_slot_ctrl``     1       ``u_slot_ctrl``                  Slot cycle, reset sequencing, one
+                                                                registered copy per region
+``gsch_sync``          1       ``u_reset_sync``                 Two-stage synchronizer for ``rst_n``
+``gsch_sram_256x64``   8       ``u_im[i].u_group_table``        fakeram_256x64 with read capture register
+``gsch_sram_256x32``   8       ``u_im[i].u_mcast_queue``        fakeram7_256x32 with read capture register
+``gsch_clock_gate``    many                                     ICGx1 with ``scan_en`` as test enable
+=====================  ======  ===============================  ===========================================
+
+3 Unit interfaces
+=================
+
+3.1 Slot control
+----------------
+
+``gsch_slot_ctrl`` drives three signals to each of 18 regions (IM 0 to 7, CM 0
+to 7, east, south). Each region's copy is its own register, loaded with the
+same value as every other copy, so all copies agree in every cycle.
+
+==============  =====  ============================================================
+Signal          Width  Meaning
+==============  =====  ============================================================
+``core_rst``    1      Internal synchronous reset, active high
+``slot_run``    1      Slots are running; low from the first edge after the
+                       reset request is seen until the reset is released
+``slot_cycle``  4      Cycle within the slot (0 to 15); 0 in the first cycle
+                       after the release
+==============  =====  ============================================================
+
+A unit takes its snapshot when ``slot_run`` is high and ``slot_cycle`` is 0, and
+commits when ``slot_run`` is high and ``slot_cycle`` is 13. If ``slot_run``
+falls in mid-slot, the slot's partial state is never committed and is discarded
+at the next snapshot or by the reset. ``core_rst`` rises in the cycle after the
+last schedule beat of the last committed slot, and at least one cycle after the
+reset request is seen. Beats are timed by each unit from ``slot_cycle``: beat j
+is presented to the output registers in cycle 13 + j (modulo 16) and is visible
+at the pins in cycle 14 + j. Beats 0 to 7 of a committed slot are completed
+whatever ``slot_run`` does.
+
+3.2 Enqueue to matcher
+----------------------
+
+The snapshot outputs of ``gsch_enqueue`` are registers that are stable during
+cycle 0, when the matcher samples them.
+
+===================  ==========  ===============================================
+Signal               Width       Meaning
+===================  ==========  ===============================================
+``uc_avail[k]``      8 x 3       Unicast count of OM k, saturated at 7
+``head_valid[h]``    W           Head h is present (h = 0 is the oldest)
+``head_elig[h]``     W x 8       Residual fanout of head h, less the OMs held in
+                                 the residual fanout of an older head of the same
+                                 source port
+===================  ==========  ===============================================
+
+The matcher's results are registers loaded at the end of cycle 11 and held until
+the end of cycle 11 of the next slot. They describe the final match of the slot.
+
+=======================  ==========  ===========================================
+Signal                   Width       Meaning
+=======================  ==========  ===========================================
+``res_uc_won[k]``        8 x 3       Cells won by unicast queue k (0 to 4)
+``res_head_hold[h]``     W           Head h holds an uplink in this slot
+``res_head_uplink[h]``   W x 3       Its uplink
+``res_head_served[h]``   W x 8       OMs granted to head h in this slot
+``res_up_used[m]``       8           Uplink m carries a cell
+``res_up_mcast[m]``      8           That cell is multicast
+``res_up_om[m]``         8 x 3       OM of a unicast cell on uplink m
+``res_up_head[m]``       8 x 3       Head index of a multicast cell on uplink m
+=======================  ==========  ===========================================
+
+The enqueue unit copies the heads' ring index, port bitmap and last-copy flag
+(``head_resid & ~res_head_served == 0``) into its beat buffer at the end of
+cycle 12, and applies the commit at the end of cycle 13: counts fall by
+``res_uc_won``, residual fanouts lose ``res_head_served``, and heads left with
+no fanout retire.
+
+3.3 Matcher to link arbiters
+----------------------------
+
+Each crossing starts at a register and ends at a register, with logic on one
+side of the wire only. The buses are indexed by link number 8m + k.
+
+================  ======  =========  ==================  =======================
+Signal            Width   Driven in  Logic on            Registered at
+================  ======  =========  ==================  =======================
+``link_req``      64/IM   2, 5, 8    matcher (accept)    arbiter, end of cycle
+``link_gnt``      64/IM   3, 6, 9    arbiter (grant)     matcher, end of cycle
+``link_avail``    64      0, 3, 6,   arbiter             matcher, end of cycle
+                          9
+``link_offer``    64/IM   10         arbiter (offer)     matcher, end of cycle
+``link_conf``     64/IM   11         matcher (resolve)   arbiter, end of cycle
+================  ======  =========  ==================  =======================
+
+``link_avail`` in cycle 0 is START and the outstanding count below the limit.
+In cycles 3, 6 and 9 it is that value less the links granted so far in the slot.
+``held_req`` and ``held_gnt`` are each arbiter's registered requests and grants
+of the latest round. From them each CM's blocked uplinks are found in cycle 10
+(``cm_blocked``), and each available link offers itself, round-robin from its
+pointer, to one blocked IM. The owner of each link is registered at the end of
+cycle 12 and held until the end of cycle 12 of the next slot
+(``owner_valid``, ``owner_im``).
+
+3.4 Schedule output
+-------------------
+
+``gsch_sched_out`` registers ``credit_return`` next to the pins and passes it to
+the arbiters as ``credit_q``. It sends beat j of a committed slot from the
+owners, the matchers' results and the enqueue units' beat data. During cycle
+13 + j each enqueue unit drives ``beat_ring``, ``beat_last`` and
+``beat_bitmap`` for the multicast cell on its uplink j (j = 0 to 7), and
+``beat_discard`` with ``beat_ring`` for a discard in beat j (j = 8 to 15). It
+counts the unicast, multicast and discard grants sent in each cycle for the
+register slave (``cnt_uc``, ``cnt_mc``, ``cnt_discard``).
+
+3.5 Register slave
+------------------
+
+``gsch_ahb_regs`` drives START, the 64 limits and the group-table write
+(``gt_wr_valid``, ``gt_wr_addr``, ``gt_wr_data``: one cycle, to all eight
+enqueue units at once). It takes each arbiter's outstanding count and
+credit-error pulse, the event counts and, from each enqueue unit, the number of
+heads presented at each snapshot (``heads_presented``).
+
+3.6 SRAM wrappers
+-----------------
+
+Each wrapper takes ``ce``, ``we``, ``addr`` and ``wdata`` straight from
+registers in the enqueue unit, and captures the macro's read data in a register
+next to it. Read data for an access whose inputs were registered at edge t is
+therefore in ``rdata`` after edge t + 2, and it stays there until the next read.
