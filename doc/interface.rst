@@ -212,7 +212,11 @@ them was granted. In the offer round, each link that is still available offers
 itself to one blocked uplink of its own CM. Each IM resolves all offers to it
 together: a unicast queue accepts at most one offer and only if it has cells
 left, a head accepts only if it holds no uplink, and an uplink carries at most
-one cell. Offers that are not accepted leave the link idle.
+one cell. Each free uplink with offers picks one candidate, round-robin from
+its uplink-grant pointer. A candidate picked by several uplinks takes the
+lowest-numbered one, and a head takes every offered link of that uplink to an
+OM that it may take (section 5.3). Offers that are not taken leave the link idle, even
+where another candidate could have used them.
 
 5.5 Round-robin pointers
 ------------------------

@@ -72,8 +72,8 @@ same value as every other copy, so all copies agree in every cycle.
 Signal          Width  Meaning
 ==============  =====  ============================================================
 ``core_rst``    1      Internal synchronous reset, active high
-``slot_run``    1      Slots are running; low from the first edge after the
-                       reset request is seen until the reset is released
+``slot_run``    1      Slots are running; low from the edge at which the
+                       reset request is first seen until the reset is released
 ``slot_cycle``  4      Cycle within the slot (0 to 15); 0 in the first cycle
                        after the release
 ==============  =====  ============================================================
@@ -180,3 +180,200 @@ Each wrapper takes ``ce``, ``we``, ``addr`` and ``wdata`` straight from
 registers in the enqueue unit, and captures the macro's read data in a register
 next to it. Read data for an access whose inputs were registered at edge t is
 therefore in ``rdata`` after edge t + 2, and it stays there until the next read.
+
+4 Slot pipeline
+===============
+
+4.1 Cycle by cycle
+------------------
+
+A slot runs for 16 cycles and its beats for 8 more. The table below gives what
+each unit does in each cycle of slot n. Rounds 2 and 3 repeat round 1 three
+and six cycles later.
+
+=====  ===================================  ===================================
+Cycle  Matchers (IM side)                   Link arbiters (CM side)
+=====  ===================================  ===================================
+0      Register the snapshot of counts and  Drive availability: START and
+       heads, and the availability          outstanding count below the limit
+1      Fold in the previous round's link
+       grants, request, cover check,
+       uplink grant
+2      Accept, drive link requests          Register link requests
+3                                           Grant round-robin, drive grants
+                                            and availability
+10     Fold in round 3's grants, register   Find blocked uplinks, offer each
+       the offers                           idle link to one of them
+11     Resolve offers per IM, drive         Register confirms
+       confirms, register the results
+12     Enqueue copies head data into its    Owners of the slot registered
+       beat buffer
+13     Commit: counts, residual fanouts     Commit: pointer, outstanding count
+       and pointers
+14-21  Beats 0 to 7 at the pins
+=====  ===================================  ===================================
+
+The commit of slot n is in cycle 13, before the snapshot of slot n+1 in cycle
+16. The next slot's requests depend on the pointers and counts of this commit,
+which is why the loop is not pipelined across slots.
+
+4.2 Round-loop timing
+---------------------
+
+Every crossing between the matchers and the link arbiters starts at a register
+and ends at a register, and only one side has logic in the cycle of the
+crossing. The matcher's accept logic and the arbiter's grant logic each get
+most of a cycle together with their wire. The arbiters of all eight CMs are
+placed between the matchers of IM 0 to 3 and those of IM 4 to 7, so no crossing
+is longer than about 80 um. Each crossing cycle must close at SS with 40 ps of
+setup uncertainty and 5% OCV, and the placed-timing report lists these paths by
+name.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Each IM owns one copy of the group table and one multicast queue, both
+single-port.
+
+=============================  ================  ==========================================
+Instance                       Macro             Contents
+=============================  ================  ==========================================
+``u_im[i].u_group_table``      fakeram_256x64    Egress port bitmap of each of 256 groups
+``u_im[i].u_mcast_queue``      fakeram7_256x32   Ring of multicast descriptors: group, OM
+                                                 fanout, source port
+=============================  ================  ==========================================
+
+The macros have typical Liberty views only, so their arcs carry a 10% derate,
+and every figure that rests on them is an estimate. Their inputs come from
+registers in the enqueue unit, and their read data (218 ps clock to output) is
+captured in a register next to each macro.
+
+5.2 Access budget
+-----------------
+
+Each macro can make one access per cycle, so each has 16 accesses per slot. An
+IM takes at most 8 cells per slot on average, one per port, and its descriptor
+stream can carry up to 16 in a burst. The budget per IM and slot at a steady
+multicast load of one cell per port is given below.
+
+==============================  ===============  ===============  ===============
+Access                          MC_WINDOW = 2    MC_WINDOW = 4    MC_WINDOW = 8
+==============================  ===============  ===============  ===============
+Group table: enqueue lookups    8                8                8
+Group table: prefetch lookups   2                4                8
+Group table: left for AHB       6                4                0
+Multicast queue: writes         8                8                8
+Multicast queue: prefetch reads 2                4                8
+Multicast queue: left           6                4                0
+==============================  ===============  ===============  ===============
+
+At MC_WINDOW = 8 each AHB table write therefore takes a cycle from a lookup,
+which is seen as back-pressure on ``desc_ready``. A write has priority because
+software must be able to change a group in bounded time.
+
+6 Clocking
+==========
+
+There is one clock, ``clk``, at 800 MHz, entering at the centre of the south
+edge. One tree drives every register and the clock pin of every SRAM macro. The
+SRAM clock pins hang on the register tree rather than on a separate macro tree,
+so that each macro is clocked together with the registers that feed and
+capture it. The targets below are measured at SS by the project's own scripts.
+
+==========================================  ==============
+Target                                      Value
+==========================================  ==============
+Insertion delay, every flop and SRAM pin    at most 350 ps
+Insertion delay, port registers             290 to 350 ps
+Skew                                        at most 80 ps
+Setup uncertainty                           40 ps
+Hold uncertainty                            10 ps
+On-chip variation, cells and nets           5%
+On-chip variation, SRAM arcs                10%
+==========================================  ==============
+
+The insertion cap comes from the neighbors, whose port registers sit on the
+same balanced chip tree. Port budgets count from the mean clock arrival at the
+registers.
+
+Wide register banks that load together (head window entries, beat buffers,
+staging and limit registers) are clocked through ``gsch_clock_gate``, an ICGx1
+cell whose test enable is ``scan_en``.
+
+7 Reset
+=======
+
+``rst_n`` passes through ``gsch_sync`` (two registers) and then through
+``gsch_slot_ctrl``, which stops new slots, waits for the beats already
+committed and asserts the internal reset. ``core_rst`` reaches every unit as
+one of 18 registered copies, one per region, so that no reset net spans the
+die. Every register that needs a reset value is reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. Registers of the round loop that
+are loaded at each snapshot, and the synchronizer itself, have no reset. Entry and exit ranges, and what each port does around a
+reset, are given in section 8 of the interface document.
+
+8 Modes
+=======
+
+The block has two modes, whose names are those of the sign-off limits.
+
+=========  ============  ===============  =======================================
+Mode       Clock period  Case analysis    Purpose
+=========  ============  ===============  =======================================
+``func``   1.25 ns       ``scan_en`` = 0  Functional operation and scan capture
+``shift``  10.0 ns       ``scan_en`` = 1  Scan shift at 100 MHz
+=========  ============  ===============  =======================================
+
+Every flop is a scan flop (SDFH), stitched into 16 chains by location between
+``scan_in[c]`` and ``scan_out[c]``. No chain ends on the first stage of the
+reset synchronizer. Setup is signed off at SS and hold at SS and FF in both
+modes.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wide east to west, with a starting utilization
+of 48%, because the round loop is wire-bound. The core area is the synthesized
+standard-cell area plus the macro area, divided by 0.48. The 16 macros take
+8 x (16.72 x 42.0) + 8 x (8.36 x 42.0) = 8,427 um2. The outline is fixed at RTL
+freeze from the synthesis at the chosen MC_WINDOW.
+
+9.2 Regions
+-----------
+
+Data flows from west to east. The regions are placed as below.
+
+================  =============================================================
+Region            Placement
+================  =============================================================
+North SRAM row    IM 0 to 3 group-table and queue pairs, flush with the north
+                  core edge, R0 and MY, pin edges facing a shared channel of
+                  about 8 um
+South SRAM row    IM 4 to 7 pairs, flush with the south core edge, placed alike
+West band         Descriptor and grant port registers, enqueue units and head
+                  windows, each IM beside its pair
+Centre north      Matchers and covers of IM 0 to 3
+Centre            Link arbiters grouped by CM, with their outstanding counts
+Centre south      Matchers and covers of IM 4 to 7
+East band         Select and copy-mask registers, credit input registers
+South centre      AHB slave, scan ports, ``clk`` and ``rst_n``
+================  =============================================================
+
+Each macro pair is 16.72 + 8 + 8.36 = 33.1 um wide, so a row of four pairs
+spans about 132 um. Channels between macros that carry no pins get soft
+blockages. Signals use M1 to M7.
+
+10 Power
+========
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails,
+M5 and M6 straps, and an M8 and M9 mesh over the whole block, with M7 used only
+to join M6 to M8. Static IR drop is at most 3% on each rail, at the workload's
+power plus 3.0 mW for each 256x64 macro and 2.0 mW for each 256x32 macro (an
+estimate from abstract models).

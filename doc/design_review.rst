@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ===========================================================================
+
+=========================
+Gauley-SCH design review
+=========================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work, from the block
+specification and the plan alone, by working concrete cases through it. A
+second reading of the plan added the cases S1 to S5. Each finding below gives
+the failing case, its severity, the fix now in the design, and the testbench
+run or flow report that covers it. Run names are the testbench's ``+test``
+values. Document references are to the Gauley-SCH interface document unless
+the specification is named.
+
+2 Findings
+==========
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A queue with one cell has two blocked uplinks, each offered a link to
+       its OM. Each uplink accepts alone, so two cells are granted for one and
+       two credits are spent. A head with one link granted and one refused
+       counts as blocked and takes a second uplink.
+     - High
+     - An uplink is blocked only if none of its round-3 link requests was
+       granted. Offers are resolved per IM: a queue accepts at most one offer
+       and only with cells left, a head holding an uplink accepts none, and an
+       uplink carries one cell (section 5.4).
+     - ``offer``; legality assertions in every run
+   * - R2
+     - A 32-bit AHB write to half of a 64-bit group entry overwrites the other
+       half, because the macro has no write mask, and a lookup can see a
+       half-written entry.
+     - High
+     - The low word is staged. The high-word write to the same group writes
+       64 bits to all eight copies in one cycle. A high word without its low
+       word writes nothing and gets an ERROR response (section 9.4).
+     - ``rewrite``
+   * - R3
+     - A group rewritten between lookup and prefetch leaves a queued cell with
+       a fanout from the old entry and a bitmap from the new one, so an OM gets
+       a zero copy mask and another OM no copy.
+     - High
+     - At prefetch the residual fanout becomes the stored fanout limited to the
+       OMs of the bitmap read then. A cell left with no OM retires with a
+       discard grant (section 6.4).
+     - ``rewrite``, with overlapping, disjoint and empty entries
+   * - R4
+     - A reset after beat 4 cuts a schedule, and credit returns for cells sent
+       before the reset push a counter restarted at its limit past the limit.
+     - High
+     - No slot starts or commits once the reset is requested, and the internal
+       reset waits for committed beats. Credit counting is replaced by
+       outstanding counts held at zero until CTRL.START is set (S1, S3).
+     - ``reset_phase``
+   * - R5
+     - A write in the first cycle after ``rst_n`` rises completes OKAY while
+       the registers are still in reset, and is lost.
+     - High
+     - The slave holds ``ahb_hreadyout`` low in the data phase of such a
+       transfer until the internal reset ends, and answers transfers made
+       while ``rst_n`` is low with ERROR (section 8).
+     - ``reset_first``
+   * - R6
+     - The outline of 224 by 149 um gives 48% utilization only at
+       MC_WINDOW = 4. At 8 or 2 it gives 53.8% or 45.1% on a fixed outline.
+     - High
+     - MC_WINDOW is set from the first cell count and synthesized again, and
+       the outline is taken from that run.
+     - Floorplan check in CI (utilization from the synthesized netlist)
+   * - R7
+     - Commit in cycle 13 leaves two cycles before the next snapshot, too few
+       for a ring read and a table read on single-port macros, so fewer heads
+       than MC_WINDOW are presented.
+     - Medium
+     - Up to MC_WINDOW cells are prefetched and looked up during the rounds,
+       and commit refills freed heads from them (section 6.3).
+     - ``mcast`` (heads presented per slot against the model)
+   * - R8
+     - Unicast and multicast cells of one port cannot be kept in order, because
+       unicast counts carry no source port. Two cells of one queue in a slot
+       have no defined order.
+     - Medium
+     - Order is kept within unicast and within multicast, per source port, and
+       is free between them. One queue's grants in a slot are in ascending
+       uplink order and OMs merge in ascending CM order (section 5).
+     - ``order``
+   * - R9
+     - At MC_WINDOW = 8, eight lookups and eight prefetch reads fill all 16
+       cycles of the group table, so each AHB write costs a descriptor cycle.
+     - Medium
+     - None to the memories, because the lookup belongs at enqueue. The write
+       keeps priority and the lost cycle is back-pressure on ``desc_ready``
+       (section 4.2).
+     - ``rewrite`` at full multicast load
+   * - R10
+     - All SRAM pins are on one edge. Unrotated rows leave under 3 um per pair
+       for port flops and hold buffers.
+     - Medium
+     - Each group-table and queue pair is placed R0 and MY with the pin edges
+       facing a shared channel of about 8 um. Hold buffers count against the
+       10% limit.
+     - Floorplan check in CI; hold-buffer area script
+   * - R11
+     - A single column of eight matchers is over 100 um tall, so the
+       availability broadcast cannot meet a 100 um wire limit.
+     - Medium
+     - The link arbiters sit between the two groups of four matchers, and each
+       crossing of the round loop is budgeted as a delay at SS with 40 ps
+       uncertainty and 5% OCV.
+     - Placed timing report of the round-loop crossings
+
+3 Second reading
+================
+
+The cases found by a second reading of the plan are listed below. Each was
+settled in the design before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a reset of this block alone the credit counts restart full while
+       the OM queues still hold cells, so the OM receives twice its space, and
+       old returns keep the excess alive.
+     - High
+     - After reset nothing is granted and every return is ignored until
+       software sets CTRL.START, which it does once the OM queues have drained
+       (section 7).
+     - ``reset_phase`` with a finite OM queue per link
+   * - S2
+     - With MC_WINDOW = 4 and no credit, indices 0 to 7 move into the heads
+       and prefetch entries and 8 to 255 fill the ring. Entries freed at the
+       read take new cells as 0 to 7, so 264 live cells share 256 indices and
+       a grant is ambiguous.
+     - High
+     - An index stays live until its cell and every older one have retired,
+       and ``desc_ready`` falls at 248 live entries (section 6.2).
+     - ``ring``
+   * - S3
+     - The credit counter is loaded from the limit only at reset, so writing a
+       lower limit lets the old count through and a higher one has no effect.
+     - High
+     - Each link counts outstanding cells and is available only while the
+       count is below the current limit (section 7).
+     - ``credits``
+   * - S4
+     - Pointers moved by round-2 and round-3 matches return to the same place
+       every second slot, so IM 0's queue K is never served while IM 1 to 4
+       compete for it.
+     - Medium
+     - Pointers move only for round-1 matches that are scheduled (section
+       5.5).
+     - ``starve``
+   * - S5
+     - The grant stream has no slot marker, so an IM cannot tell which beat
+       carries which uplink and can misplace the slot boundary.
+     - Medium
+     - ``grant_first`` is asserted in beat 0 of every slot, in the same cycle
+       as ``xsel_first`` and ``cmask_first`` (section 3.2).
+     - ``framing``
