@@ -115,9 +115,13 @@ A neighbor can find the snapshot of a slot as the cycle 14 cycles before its
 
 A descriptor accepted at the pin (``desc_valid`` and ``desc_ready`` high at a
 rising edge) is counted in the snapshot of every slot whose snapshot cycle is
-at least 6 cycles after the accepting edge, provided that the descriptor stream
-is not stalled (section 4.2) and, for multicast, that the head window has room
-(section 6.3).
+at least 6 cycles after the accepting edge. A unicast descriptor is counted in
+every snapshot at least 2 cycles after its accepting edge. A multicast
+descriptor meets the 6-cycle bound only when no older multicast cell of its IM
+waits outside the head window, the window has room (section 6.3), and no
+group-table write or prefetch lookup delays its lookup. Otherwise it passes
+through the multicast queue and the prefetch stage, which adds at least 7
+cycles.
 
 4 Descriptor streams
 ====================
@@ -245,7 +249,9 @@ the input buffer, and it is stored in the IM's multicast queue with its group,
 source port and OM fanout. The queue is a ring of 256 entries, and the ring
 index of an entry identifies its cell in every grant.
 
-A ring entry stays live from the cycle that the descriptor is accepted until its
+The n-th multicast descriptor accepted on a stream after reset (n from 0) gets
+ring index n mod 256. A ring entry stays live from the cycle that the
+descriptor is accepted until its
 cell and every older multicast cell of the same IM have retired, by a grant with
 the last-copy flag or by a discard grant. No index is reused while it is live,
 so a ring index in a grant always names exactly one cell. Since the head window
@@ -353,9 +359,11 @@ after ``rst_n`` rises is therefore never lost.
 The slave is on ``clk``. It takes an address phase at every rising edge at which
 ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high. Only word transfers
 (``ahb_hsize`` = 2) at word-aligned addresses are supported; any other size
-gets an ERROR response. Transfers complete with no wait state, apart from the
-reset cases of section 8. An ERROR response takes two cycles, as AHB-Lite
-requires. Reads of unmapped addresses return zero, writes to them and to
+gets an ERROR response. Every transfer has one wait state: ``ahb_hreadyout``
+is low in the first cycle of its data phase, because the address and write
+data are registered next to the pins before they are decoded. An ERROR
+response follows the wait state and takes two cycles, as AHB-Lite requires.
+The reset cases of section 8 add wait states. Reads of unmapped addresses return zero, writes to them and to
 read-only registers are ignored, and both complete with OKAY.
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used.
 
