@@ -4,7 +4,7 @@
 module gauley_sch
   import gsch_pkg::*;
 #(
-  parameter int MC_WINDOW = 4
+  parameter int MC_WINDOW = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
