@@ -25,7 +25,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mcast_cover", "+test=offer", "+test=rewrite",
+                 "+test=credits", "+test=reset_phases", "+test=first_access", "+test=order",
+                 "+test=starvation", "+test=ring", "+test=framing", "+test=mixed +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/gsch_model.sv",

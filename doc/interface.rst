@@ -343,12 +343,14 @@ In the first cycle in which ``desc_ready`` is high after the release, the block
 accepts a descriptor on every stream, a credit return (ignored, because START
 is 0) and an AHB transfer.
 
-While the synchronized ``rst_n`` is low, the AHB slave answers every transfer
-with an ERROR response and changes no register. An address phase taken while
-the internal reset is still active after ``rst_n`` has risen is held: the
-slave keeps ``ahb_hreadyout`` low in its data phase until the internal reset has
-ended and then completes the transfer normally. An AHB write in the first cycle
-after ``rst_n`` rises is therefore never lost.
+An AHB transfer that meets the synchronized ``rst_n`` low is held with
+``ahb_hreadyout`` low. If the synchronized ``rst_n`` rises within 4 cycles of
+the start of its data phase, the transfer waits until the internal reset has
+ended and then completes normally. Otherwise it ends with an ERROR response and
+changes no register. A transfer taken after the synchronized ``rst_n`` has
+risen, while the internal reset is still active, waits until it ends. An AHB
+write in the first cycle after ``rst_n`` rises is therefore never lost, and no
+transfer completes with OKAY while the block is in reset.
 
 9 Registers
 ===========
@@ -447,7 +449,8 @@ Several grants of one unicast queue         Ascending uplink order in the slot
 Reset asserted in mid-slot                  Slot aborted unless committed;
                                             committed beats all sent
 Access in the first cycle after reset ends  Accepted on every port (section 8)
-AHB write while ``rst_n`` is low            ERROR response, nothing written
+AHB write while ``rst_n`` is low            Held up to 4 cycles, then ERROR,
+                                            nothing written
 AHB write while reset is being released     Held with ``ahb_hreadyout`` low, then
                                             completed
 ==========================================  ========================================

@@ -62,7 +62,7 @@ module gsch_ahb_regs
   logic [11:0] data_addr;
   logic        data_write;
   logic [2:0]  data_size;
-  logic        data_refused;
+  logic [2:0]  reset_wait;
   logic [31:0] wdata_q;
 
   assign take = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -72,7 +72,6 @@ module gsch_ahb_regs
       data_addr    <= ahb_haddr;
       data_write   <= ahb_hwrite;
       data_size    <= ahb_hsize;
-      data_refused <= rst_req;
     end
   end
 
@@ -103,18 +102,27 @@ module gsch_ahb_regs
   // Response
   // --------------------------------------------------------------------------
   // Every transfer takes one wait state, because the address is registered at
-  // the pins before it is decoded. The wait state is held while the internal
-  // reset is still active after the reset request has ended. While the reset
-  // request is high every transfer ends in ERROR, and any state that the flops
-  // held at power-up runs out the same way, so no phantom transfer completes.
+  // the pins before it is decoded. A transfer that meets the reset request
+  // waits up to four cycles for it to end, which covers a write issued just
+  // after rst_n rises while the synchronizer still holds the request. After
+  // that it ends in ERROR. Power-up contents of these flops run out the same
+  // way, so no phantom transfer completes.
   logic waiting;
   logic finish;
   logic refuse;
   logic apply;
 
   assign waiting = ~ahb_hreadyout & ~ahb_hresp;
-  assign refuse  = waiting & (rst_req | data_refused | (~core_rst & (size_fault | sequence_fault)));
-  assign finish  = waiting & ~refuse & ~core_rst;
+  assign refuse  = waiting & ((rst_req & reset_wait[2]) | (~rst_req & ~core_rst & (size_fault | sequence_fault)));
+  assign finish  = waiting & ~rst_req & ~core_rst & ~size_fault & ~sequence_fault;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      reset_wait <= '0;
+    end else if (waiting && rst_req && !reset_wait[2]) begin
+      reset_wait <= reset_wait + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (~ahb_hreadyout & ahb_hresp) begin
@@ -155,7 +163,7 @@ module gsch_ahb_regs
   always_ff @(posedge clk) begin
     if (core_rst) begin
       seq_err <= 1'b0;
-    end else if (refuse && sequence_fault && !rst_req && !data_refused) begin
+    end else if (refuse && sequence_fault && !rst_req) begin
       seq_err <= 1'b1;
     end else if (apply && word == ADDR_STATUS && wdata_q[1]) begin
       seq_err <= 1'b0;
