@@ -67,15 +67,15 @@ The findings of the first review are listed below.
      - No slot starts or commits once the reset is requested, and the internal
        reset waits for committed beats. Credit counting is replaced by
        outstanding counts held at zero until CTRL.START is set (S1, S3).
-     - ``reset_phase``
+     - ``reset_phases``
    * - R5
      - A write in the first cycle after ``rst_n`` rises completes OKAY while
        the registers are still in reset, and is lost.
      - High
      - The slave holds ``ahb_hreadyout`` low in the data phase of such a
-       transfer until the internal reset ends, and answers transfers made
-       while ``rst_n`` is low with ERROR (section 8).
-     - ``reset_first``
+       transfer until the internal reset ends. A transfer that meets a reset
+       lasting more than four cycles ends with ERROR (section 8).
+     - ``first_access``
    * - R6
      - The outline of 224 by 149 um gives 48% utilization only at
        MC_WINDOW = 4. At 8 or 2 it gives 53.8% or 45.1% on a fixed outline.
@@ -90,7 +90,7 @@ The findings of the first review are listed below.
      - Medium
      - Up to MC_WINDOW cells are prefetched and looked up during the rounds,
        and commit refills freed heads from them (section 6.3).
-     - ``mcast`` (heads presented per slot against the model)
+     - ``mcast_cover`` (heads presented per slot against the model)
    * - R8
      - Unicast and multicast cells of one port cannot be kept in order, because
        unicast counts carry no source port. Two cells of one queue in a slot
@@ -148,7 +148,7 @@ settled in the design before its RTL was written.
      - After reset nothing is granted and every return is ignored until
        software sets CTRL.START, which it does once the OM queues have drained
        (section 7).
-     - ``reset_phase`` with a finite OM queue per link
+     - ``reset_phases`` with a finite OM queue per link
    * - S2
      - With MC_WINDOW = 4 and no credit, indices 0 to 7 move into the heads
        and prefetch entries and 8 to 255 fill the ring. Entries freed at the
@@ -172,7 +172,7 @@ settled in the design before its RTL was written.
      - Medium
      - Pointers move only for round-1 matches that are scheduled (section
        5.5).
-     - ``starve``
+     - ``starvation``
    * - S5
      - The grant stream has no slot marker, so an IM cannot tell which beat
        carries which uplink and can misplace the slot boundary.
