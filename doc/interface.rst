@@ -225,8 +225,18 @@ where another candidate could have used them.
 5.5 Round-robin pointers
 ------------------------
 
+Every choice in a round is round-robin from a pointer: the first candidate
+whose index is at or above the pointer is taken, or else the lowest-numbered
+candidate. Each uplink has an uplink-grant pointer over its requesters (the
+unicast queues of OM 0 to 7 as indices 0 to 7, then heads 0 to MC_WINDOW-1,
+oldest first, as indices 8 and up). Each requester has an accept pointer over
+the uplinks, and each link a link-grant pointer over the IMs. All pointers are
+zero after reset. The offer of a link starts from its link-grant pointer, and
+an uplink's choice among offers from its uplink-grant pointer.
+
 The uplink-grant, accept and link-grant pointers advance only for a cell that
-was matched in round 1 and was scheduled at commit. Matches of rounds 2 and 3
+was matched in round 1 and was scheduled at commit. Each then moves to one past
+the index that it chose, modulo the number of candidates. Matches of rounds 2 and 3
 and of the offer round leave every pointer unchanged, so a requester that keeps
 winning later rounds cannot push a pointer past a starved requester.
 
