@@ -385,28 +385,28 @@ read-only registers are ignored, and both complete with OKAY.
 The registers are listed below. Counters are 32 bits, count up from zero after
 reset and wrap.
 
-============  ==============  ======  ===========================================
-Address       Name            Access  Contents
-============  ==============  ======  ===========================================
-0x000         ID              RO      0x4753_01WW, WW = MC_WINDOW
-0x004         CTRL            RW      Bit 0: START
-0x008         STATUS          RW      Bit 0: CREDIT_ERR (RO, any CREDIT_ERR bit);
-                                      bit 1: SEQ_ERR (write 1 to clear);
-                                      bit 2: RUNNING (RO, START and not in reset)
-0x010         SLOT_COUNT      RO      Slots started
-0x014         UC_GRANTS       RO      Unicast grants sent
-0x018         MC_GRANTS       RO      Multicast grants sent (one per uplink)
-0x01C         MC_DISCARDS     RO      Discard grants sent
-0x020         HEADS           RO      Sum over IMs of heads presented at each snapshot
-0x100-0x13C   LIMIT[0:15]     RW      Byte b of word w: limit of link 4w + b,
-                                      bits 5:0 (bits 7:6 read as zero)
-0x200-0x204   CREDIT_ERR[0:1] W1C     Bit b of word w: link 32w + b
-0x300-0x33C   OUTSTANDING     RO      Byte b of word w: outstanding count of
-              [0:15]                  link 4w + b, bits 5:0
-0x800-0xFFF   GROUP[0:255]    WO      Group g: low word (ports 31:0) at
-                                      0x800 + 8g, high word (ports 63:32) at
-                                      0x804 + 8g; reads return zero
-============  ==============  ======  ===========================================
+============  ================  ======  ===========================================
+Address       Name              Access  Contents
+============  ================  ======  ===========================================
+0x000         ID                RO      0x4753_01WW, WW = MC_WINDOW
+0x004         CTRL              RW      Bit 0: START
+0x008         STATUS            RW      Bit 0: CREDIT_ERR (RO, any CREDIT_ERR bit);
+                                        bit 1: SEQ_ERR (write 1 to clear);
+                                        bit 2: RUNNING (RO, START and not in reset)
+0x010         SLOT_COUNT        RO      Slots started
+0x014         UC_GRANTS         RO      Unicast grants sent
+0x018         MC_GRANTS         RO      Multicast grants sent (one per uplink)
+0x01C         MC_DISCARDS       RO      Discard grants sent
+0x020         HEADS             RO      Sum over IMs of heads presented at each snapshot
+0x100-0x13C   LIMIT[0:15]       RW      Byte b of word w: limit of link 4w + b,
+                                        bits 5:0 (bits 7:6 read as zero)
+0x200-0x204   CREDIT_ERR[0:1]   W1C     Bit b of word w: link 32w + b
+0x300-0x33C   OUTSTANDING       RO      Byte b of word w: outstanding count of
+              [0:15]                    link 4w + b, bits 5:0
+0x800-0xFFF   GROUP[0:255]      WO      Group g: low word (ports 31:0) at
+                                        0x800 + 8g, high word (ports 63:32) at
+                                        0x804 + 8g; reads return zero
+============  ================  ======  ===========================================
 
 The average number of heads presented per IM and slot is
 HEADS / (8 x SLOT_COUNT).

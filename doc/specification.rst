@@ -259,16 +259,16 @@ IM takes at most 8 cells per slot on average, one per port, and its descriptor
 stream can carry up to 16 in a burst. The budget per IM and slot at a steady
 multicast load of one cell per port is given below.
 
-==============================  ===============  ===============  ===============
-Access                          MC_WINDOW = 2    MC_WINDOW = 4    MC_WINDOW = 8
-==============================  ===============  ===============  ===============
-Group table: enqueue lookups    8                8                8
-Group table: prefetch lookups   2                4                8
-Group table: left for AHB       6                4                0
-Multicast queue: writes         8                8                8
-Multicast queue: prefetch reads 2                4                8
-Multicast queue: left           6                4                0
-==============================  ===============  ===============  ===============
+================================  ===============  ===============  ===============
+Access                            MC_WINDOW = 2    MC_WINDOW = 4    MC_WINDOW = 8
+================================  ===============  ===============  ===============
+Group table: enqueue lookups      8                8                8
+Group table: prefetch lookups     2                4                8
+Group table: left for AHB         6                4                0
+Multicast queue: writes           8                8                8
+Multicast queue: prefetch reads   2                4                8
+Multicast queue: left             6                4                0
+================================  ===============  ===============  ===============
 
 At MC_WINDOW = 8 each AHB table write therefore takes a cycle from a lookup,
 which is seen as back-pressure on ``desc_ready``. A write has priority because
@@ -377,3 +377,57 @@ M5 and M6 straps, and an M8 and M9 mesh over the whole block, with M7 used only
 to join M6 to M8. Static IR drop is at most 3% on each rail, at the workload's
 power plus 3.0 mW for each 256x64 macro and 2.0 mW for each 256x32 macro (an
 estimate from abstract models).
+
+11 Size
+=======
+
+11.1 MC_WINDOW
+--------------
+
+MC_WINDOW sets the number of heads, and twice as many window entries, in each
+enqueue unit. It was set from the cell count of the first full-size synthesis
+to the value of the accepted range (2 to 8) nearest the estimate of 50,000
+cells. Every value of the range gives more than 50,000 cells, so MC_WINDOW is
+2.
+
+=============  ===================  ======================================
+MC_WINDOW      Cells                Synthesis
+=============  ===================  ======================================
+4              156,440              Flow synthesis (run synth-0627)
+4              117,200              Flat Yosys with ABC, for comparison
+2              125,368              Flow synthesis (run synth-0641)
+2              92,876               Flat Yosys with ABC, for comparison
+=============  ===================  ======================================
+
+The flow's synthesis maps without ABC to keep paths short, which gives about a
+third more cells than ABC on the same RTL.
+
+11.2 Size by unit
+-----------------
+
+The table compares the planned size of each unit with the flow synthesis at
+MC_WINDOW = 2 (run synth-0641). The planned figures were estimates made before
+the RTL existed.
+
+==============================  ===========  ===========  =================
+Unit                            Planned      Measured     Measured per copy
+==============================  ===========  ===========  =================
+Enqueue with head window (8)    16,000       33,346       4,168
+Matcher with cover (8)          20,000       54,742       6,843
+Link arbiter with count (64)    7,700        25,920       405
+Schedule output                 3,000        3,216        3,216
+Register slave and counters     3,000        4,154        4,154
+SRAM wrappers (16)                           3,288        206
+Slot control and synchronizer                300          300
+Other                                        406
+Total                           49,700       125,368
+==============================  ===========  ===========  =================
+
+The plan underestimated the registers that the slot pipeline needs. Each
+matcher holds about 850 flops: the registered ends of the round-loop crossings
+(availability, grants and offers, 192 bits), one grant and one pending match
+per uplink, the results of the slot and the pointers. Each enqueue unit holds
+its window entries with their 64-bit port bitmaps, its input buffer and its
+counts. Each link arbiter holds its registered requests, grants and confirms
+(24 bits) beside its owner, pointer and outstanding count. In all the block has
+18,638 flops.
