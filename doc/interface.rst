@@ -208,9 +208,13 @@ kept.
 5.4 Rounds and the offer round
 ------------------------------
 
-In each round, every free uplink grants one of the requesters that asked for
-it, round-robin, every requester accepts one of its uplink grants, and every
-link grants one of the IMs that requested it, round-robin. Before the offer
+In each round, a unicast queue with cells left asks every free uplink m whose
+link (m, k) is still available, and a head that holds no uplink asks every free
+uplink whose CM still has an available link to an OM that it may take. Every
+free uplink grants one of the requesters that asked for it, round-robin, every
+requester accepts one of its uplink grants, and every link grants one of the
+IMs that requested it, round-robin. A link granted in a round is not available
+in the later rounds or in the offer round of the slot. Before the offer
 round, an uplink is blocked if it sent link requests in round 3 and none of
 them was granted. In the offer round, each link that is still available offers
 itself to one blocked uplink of its own CM. Each IM resolves all offers to it

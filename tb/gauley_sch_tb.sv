@@ -796,6 +796,8 @@ module gauley_sch_tb;
     end
     $display("RUN %s: slots %0d, accepted %0d, uc grants %0d, mc grants %0d, discards %0d, lost to reset %0d, cycles %0d%s",
              test_name, slots_seen, accepted, model.uc_grants, model.mc_grants, model.discards, model.lost_cells, stable_cycle, figures);
+    $display("RUN %s: slots matched exactly %0d, cells %0d, from offers %0d", test_name, model.predicted_slots,
+             model.predicted_cells, model.predicted_offers);
     $display("FIGURE cycles %0d", stable_cycle);
     if (error_count != 0) begin
       $display("BENCH FAIL");
@@ -874,6 +876,109 @@ module gauley_sch_tb;
   endtask
 
   // ==========================================================================
+  // Full cover ahead of a partial one
+  // ==========================================================================
+  // In pass r every link to OM j0 = (r + 7) % 8 is closed, and CM m < 7 also
+  // loses link (m, (m + r) % 8). A head whose fanout is every OM but j0 then
+  // has exactly one full cover, CM 7, and a partial cover in every other CM.
+  // Without OM r as well, CM 0 is a second full cover, and the accept pointer,
+  // back at zero after a round-1 match on uplink 7, picks CM 0.
+  function automatic bit [63:0] fanout_bitmap(bit [7:0] fanout, int salt);
+    bit [63:0] bitmap = '0;
+    for (int k = 0; k < NUM_OM; k++) begin
+      if (fanout[k]) begin
+        bitmap[8*k +: 8] = 8'h01 << ((k + salt) % 8);
+      end
+    end
+    return bitmap;
+  endfunction
+
+  task automatic expect_full_cover(desc_item item, longint snap, bit [7:0] fanout, int uplink, string what);
+    mc_cell record;
+    if (!model.mc_by_id.exists(item.id)) begin
+      report_error($sformatf("%s: descriptor never accepted", what));
+      return;
+    end
+    record = model.mc_by_id[item.id];
+    if (record.first_snap != snap || record.first_uplink != uplink || record.grants != 1 || record.served != fanout) begin
+      report_error($sformatf("%s: first grant in slot %0d on uplink %0d, %0d grants, OMs %02h, expected one grant in slot %0d on uplink %0d for OMs %02h (sections 3.3, 5.3, 5.5)",
+                             what, record.first_snap, record.first_uplink, record.grants, record.served, snap, uplink, fanout));
+    end
+  endtask
+
+  task automatic cover_preference();
+    start_block();
+    for (int r = 0; r < 8; r++) begin
+      int       j0   = (r + 7) % 8;
+      bit [7:0] wide = ~(8'd1 << j0);
+      bit [7:0] pair = wide & ~(8'd1 << r);
+      write_group(100 + r, fanout_bitmap(wide, r));
+      write_group(110 + r, fanout_bitmap(8'd1 << j0, r));
+      write_group(120 + r, fanout_bitmap(pair, r));
+      for (int w = 0; w < 16; w++) begin
+        bit [31:0] word = '0;
+        for (int b = 0; b < 4; b++) begin
+          int link = 4*w + b;
+          int m    = link / 8;
+          int k    = link % 8;
+          word[8*b +: 6] = (k == j0 || (m < 7 && k == (m + r) % 8)) ? 6'd0 : 6'd8;
+        end
+        void'(ahb_post(1'b1, 'h100 + 4*w, word));
+      end
+      ahb_idle();
+      wait_slots(1);
+
+      for (int i = 0; i < NUM_IM; i++) begin
+        desc_item single;
+        desc_item blocked;
+        desc_item second;
+        longint   snap;
+
+        // A lone head, accepted 6 cycles before the snapshot, is head 0
+        snap   = snapshot_after(stable_cycle + 20);
+        single = push_desc(i, mc_descriptor(0, 100 + r), snap - 7, 1'b1);
+        wait_cycles(int'(snap + 24 - stable_cycle));
+        if (single.accept_cycle != snap - 6) begin
+          report_error($sformatf("cover probe on IM %0d accepted at %0d, intended %0d", i, single.accept_cycle, snap - 6));
+        end
+        expect_full_cover(single, snap, wide, 7, $sformatf("IM %0d head 0, pass %0d", i, r));
+
+        snap   = snapshot_after(stable_cycle + 20);
+        single = push_desc(i, mc_descriptor(0, 120 + r), snap - 7, 1'b1);
+        wait_cycles(int'(snap + 24 - stable_cycle));
+        expect_full_cover(single, snap, pair, 0, $sformatf("IM %0d head 0 with two full covers, pass %0d", i, r));
+
+        // Behind a head that cannot move, the same fanout is head 1
+        snap    = snapshot_after(stable_cycle + 20);
+        blocked = push_desc(i, mc_descriptor(1, 110 + r), snap - 11, 1'b1);
+        second  = push_desc(i, mc_descriptor(2, 100 + r), snap - 9, 1'b1);
+        wait_cycles(int'(snap + 24 - stable_cycle));
+        if (blocked.accept_cycle != snap - 10 || second.accept_cycle != snap - 8) begin
+          report_error($sformatf("cover probes on IM %0d accepted at %0d and %0d, intended %0d and %0d",
+                                 i, blocked.accept_cycle, second.accept_cycle, snap - 10, snap - 8));
+        end
+        expect_full_cover(second, snap, wide, 7, $sformatf("IM %0d head 1, pass %0d", i, r));
+
+        snap   = snapshot_after(stable_cycle + 20);
+        second = push_desc(i, mc_descriptor(2, 120 + r), snap - 7, 1'b1);
+        wait_cycles(int'(snap + 24 - stable_cycle));
+        expect_full_cover(second, snap, pair, 0, $sformatf("IM %0d head 1 with two full covers, pass %0d", i, r));
+      end
+
+      // Release the heads left behind through CM 7 alone, so that every head
+      // leaves with its accept pointer back at zero
+      set_link_limit(8*7 + j0, 8);
+      ahb_idle();
+      wait_slots(12);
+      set_limits(8);
+      ahb_idle();
+      if (model.mc_backlog() != 0) begin
+        report_error($sformatf("cover pass %0d: %0d multicast cells left after OM %0d reopened", r, model.mc_backlog(), j0));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: multicast with partial covers
   // ==========================================================================
   task automatic run_mcast_cover();
@@ -888,6 +993,7 @@ module gauley_sch_tb;
     for (int g = 0; g < 32; g++) begin
       write_group(g, random_bitmap(5 + rng.below(4)));
     end
+    cover_preference();
 
     // CM m never reaches OM m, so no CM covers a fanout of all eight OMs
     for (int w = 0; w < 16; w++) begin
@@ -1195,6 +1301,20 @@ module gauley_sch_tb;
     if (value[0]) begin
       report_error("STATUS.CREDIT_ERR still set after clearing every CREDIT_ERR bit");
     end
+
+    // The same on every link: OUTSTANDING stays at zero and every CREDIT_ERR bit is set
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      force_return_at[l] = stable_cycle + 4 + (l % 3);
+    end
+    wait_slots(2);
+    check_registers();
+    ahb_read('h008, value);
+    if (!value[0]) begin
+      report_error("STATUS.CREDIT_ERR clear after a return at zero on every link (section 7)");
+    end
+    ahb_write('h200, 32'hFFFF_FFFF);
+    ahb_write('h204, 32'hFFFF_FFFF);
+    check_registers();
     set_limits(8);
     uc_load = 0.3;
     wait_slots(20);
@@ -1559,6 +1679,19 @@ module gauley_sch_tb;
     ahb_write('h100, 32'hFFFF_FFFF);
     ahb_check('h100);
     ahb_write('h100, 32'h0808_0808);
+
+    // Every LIMIT bit at one, at zero and at random values
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int w = 0; w < 16; w++) begin
+        bit [31:0] word = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : rng.next();
+        ahb_write('h100 + 4*w, word);
+      end
+      for (int w = 0; w < 16; w++) begin
+        ahb_check('h100 + 4*w);
+      end
+    end
+    set_limits(8);
+    ahb_idle();
     ahb_read('h800, value);
     if (value != 32'd0) begin
       report_error("group table read returns data");

@@ -119,6 +119,7 @@ package gsch_model_pkg;
     bit [7:0] served       = 8'd0;
     int       grants       = 0;
     longint   first_snap   = -1;
+    int       first_uplink = -1;
     longint   retire_cycle = -1;
     bit       resolved     = 1'b0;
     int       pair_lookup[$];
@@ -147,6 +148,7 @@ package gsch_model_pkg;
     int     mc_next_id = 0;
     int     mc_max_live = 0;
     int     mc_last_seq[NUM_IM*8][NUM_OM];
+    mc_cell mc_by_id[int];
 
     // Group table versions
     bit [63:0] version_bitmap[NUM_GROUPS][$];
@@ -188,6 +190,15 @@ package gsch_model_pkg;
 
     // Cells lost to resets
     longint lost_cells = 0;
+
+    // Round-robin pointers, known from reset until a slot cannot be predicted
+    bit     pointers_known   = 1'b1;
+    int     grant_pointer[NUM_IM][NUM_CM];
+    int     accept_pointer[NUM_IM][NUM_OM + 8];
+    int     link_pointer[NUM_LINKS];
+    longint predicted_slots  = 0;
+    longint predicted_offers = 0;
+    longint predicted_cells  = 0;
 
     function new();
       for (int p = 0; p < NUM_IM*8; p++) begin
@@ -233,6 +244,18 @@ package gsch_model_pkg;
       start_cycle.delete();
       start_value.push_back(1'b0);
       start_cycle.push_back(cycle);
+      for (int i = 0; i < NUM_IM; i++) begin
+        for (int m = 0; m < NUM_CM; m++) begin
+          grant_pointer[i][m] = 0;
+        end
+        for (int r = 0; r < NUM_OM + 8; r++) begin
+          accept_pointer[i][r] = 0;
+        end
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        link_pointer[l] = 0;
+      end
+      pointers_known = 1'b1;
       start_now     = 1'b0;
       seq_err       = 1'b0;
       staged_valid  = 1'b0;
@@ -279,6 +302,7 @@ package gsch_model_pkg;
                                  im, record.seq, mc_live[im].size(), record.ring));
         end
         mc_live[im].push_back(record);
+        mc_by_id[record.id] = record;
         if (mc_live[im].size() > mc_max_live) begin
           mc_max_live = mc_live[im].size();
         end
@@ -492,6 +516,194 @@ package gsch_model_pkg;
       return possible;
     endfunction
 
+    function int limit_at(int link, longint cycle);
+      int value = LIMIT_RESET;
+      foreach (limit_cycle[link][n]) begin
+        if (limit_cycle[link][n] <= cycle) begin
+          value = limit_value[link][n];
+        end
+      end
+      return value;
+    endfunction
+
+    function bit start_at(longint cycle);
+      bit value = 1'b0;
+      foreach (start_cycle[n]) begin
+        if (start_cycle[n] <= cycle) begin
+          value = start_value[n];
+        end
+      end
+      return value;
+    endfunction
+
+    // No LIMIT or CTRL write lands close enough to the snapshot to be in doubt
+    function bit registers_quiet(longint snap);
+      foreach (start_cycle[n]) begin
+        if (start_cycle[n] > snap - REG_SURE && start_cycle[n] <= snap + REG_SURE) begin
+          return 1'b0;
+        end
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        foreach (limit_cycle[l][n]) begin
+          if (limit_cycle[l][n] > snap - REG_SURE && limit_cycle[l][n] <= snap + REG_SURE) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Round-robin matching of a unicast-only slot (Gauley-SCH interface, 5.4 and 5.5)
+    // ------------------------------------------------------------------------
+    function int rr_pick(bit [15:0] candidates, int pointer, int size);
+      for (int n = pointer; n < size; n++) begin
+        if (candidates[n]) begin
+          return n;
+        end
+      end
+      for (int n = 0; n < size; n++) begin
+        if (candidates[n]) begin
+          return n;
+        end
+      end
+      return -1;
+    endfunction
+
+    // uplink_om[i][m] is the OM of the cell on uplink (i, m), link_owner[l] the IM on link l
+    function void predict_unicast(int cells_in[NUM_IM][NUM_OM], bit avail_in[NUM_LINKS],
+                                  ref int uplink_om[NUM_IM][NUM_CM], ref int link_owner[NUM_LINKS]);
+      int requesters = NUM_OM + window;
+      int cells[NUM_IM][NUM_OM];
+      bit avail[NUM_LINKS];
+      bit busy[NUM_IM][NUM_CM];
+      bit sent[NUM_IM][NUM_CM];
+      bit blocked[NUM_IM][NUM_CM];
+      int uplink_grant[NUM_IM][NUM_CM];
+      int accepted[NUM_IM][NUM_OM];
+      int first_queue[NUM_IM][NUM_CM];
+      int first_im[NUM_LINKS];
+      bit [7:0] offer_links[NUM_IM][NUM_CM];
+
+      cells = cells_in;
+      avail = avail_in;
+      for (int i = 0; i < NUM_IM; i++) begin
+        for (int m = 0; m < NUM_CM; m++) begin
+          busy[i][m]        = 1'b0;
+          blocked[i][m]     = 1'b0;
+          uplink_om[i][m]   = -1;
+          first_queue[i][m] = -1;
+          offer_links[i][m] = 8'd0;
+        end
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        link_owner[l] = -1;
+        first_im[l]   = -1;
+      end
+
+      // Three rounds
+      for (int round = 1; round <= 3; round++) begin
+        for (int i = 0; i < NUM_IM; i++) begin
+          for (int m = 0; m < NUM_CM; m++) begin
+            bit [15:0] asked = '0;
+            sent[i][m] = 1'b0;
+            for (int k = 0; k < NUM_OM; k++) begin
+              asked[k] = !busy[i][m] && cells[i][k] > 0 && avail[8*m + k];
+            end
+            uplink_grant[i][m] = rr_pick(asked, grant_pointer[i][m], requesters);
+          end
+          for (int k = 0; k < NUM_OM; k++) begin
+            bit [15:0] offered = '0;
+            for (int m = 0; m < NUM_CM; m++) begin
+              offered[m] = (uplink_grant[i][m] == k);
+            end
+            accepted[i][k] = rr_pick(offered, accept_pointer[i][k], NUM_CM);
+          end
+        end
+        for (int m = 0; m < NUM_CM; m++) begin
+          for (int k = 0; k < NUM_OM; k++) begin
+            int        l      = 8*m + k;
+            bit [15:0] asking = '0;
+            int        winner;
+            for (int i = 0; i < NUM_IM; i++) begin
+              if (accepted[i][k] == m) begin
+                asking[i]  = 1'b1;
+                sent[i][m] = 1'b1;
+              end
+            end
+            winner = rr_pick(asking, link_pointer[l], NUM_IM);
+            if (winner >= 0) begin
+              avail[l]               = 1'b0;
+              busy[winner][m]        = 1'b1;
+              cells[winner][k]--;
+              uplink_om[winner][m]   = k;
+              link_owner[l]          = winner;
+              if (round == 1) begin
+                first_queue[winner][m] = k;
+                first_im[l]            = winner;
+              end
+            end
+          end
+        end
+        if (round == 3) begin
+          for (int i = 0; i < NUM_IM; i++) begin
+            for (int m = 0; m < NUM_CM; m++) begin
+              blocked[i][m] = sent[i][m] && !busy[i][m];
+            end
+          end
+        end
+      end
+
+      // Offer round
+      for (int m = 0; m < NUM_CM; m++) begin
+        for (int k = 0; k < NUM_OM; k++) begin
+          bit [15:0] waiting = '0;
+          int        target;
+          for (int i = 0; i < NUM_IM; i++) begin
+            waiting[i] = blocked[i][m];
+          end
+          target = avail[8*m + k] ? rr_pick(waiting, link_pointer[8*m + k], NUM_IM) : -1;
+          if (target >= 0) begin
+            offer_links[target][m][k] = 1'b1;
+          end
+        end
+      end
+      for (int i = 0; i < NUM_IM; i++) begin
+        bit [15:0] taken = '0;
+        for (int m = 0; m < NUM_CM; m++) begin
+          if (!busy[i][m] && offer_links[i][m] != 8'd0) begin
+            bit [15:0] candidates = '0;
+            int        choice;
+            for (int k = 0; k < NUM_OM; k++) begin
+              candidates[k] = offer_links[i][m][k] && cells[i][k] > 0;
+            end
+            choice = rr_pick(candidates, grant_pointer[i][m], requesters);
+            if (choice >= 0 && !taken[choice]) begin
+              taken[choice]          = 1'b1;
+              uplink_om[i][m]        = choice;
+              link_owner[8*m + choice] = i;
+              predicted_offers++;
+            end
+          end
+        end
+      end
+
+      // Pointers move for round-1 matches only
+      for (int i = 0; i < NUM_IM; i++) begin
+        for (int m = 0; m < NUM_CM; m++) begin
+          if (first_queue[i][m] >= 0) begin
+            grant_pointer[i][m]                 = (first_queue[i][m] + 1) % requesters;
+            accept_pointer[i][first_queue[i][m]] = (m + 1) % NUM_CM;
+          end
+        end
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        if (first_im[l] >= 0) begin
+          link_pointer[l] = (first_im[l] + 1) % NUM_IM;
+        end
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Credits
     // ------------------------------------------------------------------------
@@ -669,6 +881,7 @@ package gsch_model_pkg;
       if (exact) begin
         uc_exact_slots++;
       end
+      check_match(snap, grant_valid, grant, select, exact);
 
       // Multicast heads, checked against the state at the snapshot
       for (int i = 0; i < NUM_IM; i++) begin
@@ -716,6 +929,95 @@ package gsch_model_pkg;
             max_count = count[l];
           end
         end
+      end
+    endfunction
+
+    // Exact schedule of a unicast-only slot whose snapshot is known
+    function void check_match(longint snap, bit grant_valid[NUM_IM][8], bit [15:0] grant[NUM_IM][8],
+                              bit [3:0] select[NUM_CM][NUM_OM], bit counts_exact);
+      int    cells[NUM_IM][NUM_OM];
+      bit    avail[NUM_LINKS];
+      int    uplink_om[NUM_IM][NUM_CM];
+      int    link_owner[NUM_LINKS];
+      bit    any_cell = 1'b0;
+      bit    start    = start_at(snap);
+      string seen     = "";
+      string expected = "";
+      bit    differ   = 1'b0;
+
+      for (int i = 0; i < NUM_IM; i++) begin
+        for (int k = 0; k < NUM_OM; k++) begin
+          cells[i][k] = 0;
+          foreach (uc_queue[i][k][n]) begin
+            if (uc_queue[i][k][n].accept_cycle <= snap) begin
+              cells[i][k]++;
+            end
+          end
+          if (cells[i][k] > 0) begin
+            any_cell = 1'b1;
+          end
+        end
+      end
+
+      // Nothing can be matched, so every pointer stays
+      if (mc_backlog() == 0 && (!any_cell || !start_possible(snap))) begin
+        return;
+      end
+      if (!pointers_known) begin
+        return;
+      end
+      if (mc_backlog() != 0 || !counts_exact || !registers_quiet(snap)) begin
+        pointers_known = 1'b0;
+        return;
+      end
+
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        avail[l] = start && count[l] < limit_at(l, snap);
+      end
+      predict_unicast(cells, avail, uplink_om, link_owner);
+      predicted_slots++;
+
+      for (int i = 0; i < NUM_IM; i++) begin
+        for (int m = 0; m < NUM_CM; m++) begin
+          int om = -1;
+          if (grant_valid[i][m]) begin
+            om = grant[i][m][15] ? 8 : int'(grant[i][m][11:9]);
+          end
+          if (om != uplink_om[i][m]) begin
+            differ = 1'b1;
+          end
+          if (uplink_om[i][m] >= 0) begin
+            predicted_cells++;
+          end
+          seen     = {seen, (om < 0) ? " -" : $sformatf(" %0d", om)};
+          expected = {expected, (uplink_om[i][m] < 0) ? " -" : $sformatf(" %0d", uplink_om[i][m])};
+        end
+        seen     = {seen, " |"};
+        expected = {expected, " |"};
+      end
+      for (int l = 0; l < NUM_LINKS; l++) begin
+        int owner = select[l / 8][l % 8][3] ? int'(select[l / 8][l % 8][2:0]) : -1;
+        if (owner != link_owner[l]) begin
+          differ = 1'b1;
+        end
+      end
+      if (differ) begin
+        string queues = "";
+        string links  = "";
+        for (int i = 0; i < NUM_IM; i++) begin
+          for (int k = 0; k < NUM_OM; k++) begin
+            queues = {queues, $sformatf("%0d", (cells[i][k] > 9) ? 9 : cells[i][k])};
+          end
+          queues = {queues, " "};
+        end
+        for (int l = 0; l < NUM_LINKS; l++) begin
+          links = {links, avail[l] ? "1" : "0"};
+          if (l % 8 == 7) begin
+            links = {links, " "};
+          end
+        end
+        report_error($sformatf("slot %0d: unicast match differs from the round-robin rule (section 5.5). OM per uplink, IM 0 to 7, seen%s expected%s queues %s links %s",
+                               snap, seen, expected, queues, links));
       end
     endfunction
 
@@ -796,7 +1098,8 @@ package gsch_model_pkg;
 
       // Copy masks, fanout and last-copy flag against the candidate entries
       if (record.first_snap < 0) begin
-        record.first_snap = snap;
+        record.first_snap   = snap;
+        record.first_uplink = uplink;
       end
       resolve(record, snap);
       total = record.served | links;
