@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/gauley_sch.toml
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants coverage ci early check-floorplan signoff clean
+.PHONY: all lint bench mutants coverage ci early clean
 
 all: bench
 
@@ -37,11 +37,16 @@ coverage:
 # Flow
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/backend.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: mutants flow-ci early check-floorplan
+# The early run reads the database that flow-ci leaves after global placement
+early: flow-ci
+	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_gpl.odb
+
+ci: mutants flow-ci early
 
 clean:
 	rm -rf build/signoff-* build/models

@@ -399,8 +399,8 @@ MC_WINDOW      Cells                Synthesis
 2              92,876               Flat Yosys with ABC, for comparison
 =============  ===================  ======================================
 
-The flow's synthesis maps without ABC to keep paths short, which gives about a
-third more cells than ABC on the same RTL.
+The flow's synthesis keeps every unit boundary and maps for speed, which gives
+about a third more cells than a flat synthesis on the same RTL.
 
 11.2 Size by unit
 -----------------
@@ -431,3 +431,55 @@ its window entries with their 64-bit port bitmaps, its input buffer and its
 counts. Each link arbiter holds its registered requests, grants and confirms
 (24 bits) beside its owner, pointer and outstanding count. In all the block has
 18,638 flops.
+
+12 Verification
+===============
+
+12.1 Testbench
+--------------
+
+The self-checking testbench drives the ports only. Its reference model keeps
+the queues, the group table with every version written, the limits, the
+outstanding counts and the ring indices, and checks every slot's grants,
+selects and copy masks against them. For every slot whose snapshot it knows
+exactly, it also predicts the whole unicast schedule from the round-robin rules
+and its own copy of the pointers. The runs are listed below.
+
+================  ===============================================================
+Run               Content
+================  ===============================================================
+``workload``      Uniform unicast at 90% per port, throughput and latency figures
+``mcast_cover``   Partial and full covers, heads presented per slot
+``offer``         Offer contention of review finding R1
+``rewrite``       Group rewrites word by word in mid-traffic
+``credits``       Exhaustion, returns at zero and at the limit, LIMIT changes
+``reset_phases``  Reset at every phase of a slot with finite OM queues
+``first_access``  Reset entry and exit edges, first access on every port
+``order``         Per-port order of unicast and multicast cells
+``starvation``    Pointer pattern of review case S4
+``ring``          Ring liveness with a long-blocked head
+``framing``       Slot framing and register map
+``mixed``         Mixed random traffic, second seed
+================  ===============================================================
+
+12.2 Results
+------------
+
+The figures below are from ``signoff run --only lock,design,bench``,
+``--only mutants`` and ``--only coverage`` on the RTL at MC_WINDOW = 2.
+
+===================================  ============  =========
+Figure                               Result        Target
+===================================  ============  =========
+Unicast carried at 90% load          100.1%        99.5%
+Snapshot to last beat                21 cycles     22
+Mutants caught, all                  28 of 30      85%
+Mutants caught, control              19 of 20      70%
+Line coverage                        100%          90%
+Branch coverage                      98.3%         90%
+===================================  ============  =========
+
+Two mutants survive. One throttles the prefetch stage of IM 1 to one ring read
+in flight, and one lets the live count of IM 2 miss a cell that waits for its
+discard grant. The interface states neither a prefetch rate nor how many cycles
+``desc_ready`` may lag the live count, so neither has a test yet.

@@ -6,9 +6,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb   = "build/backend/6_final.odb"
+gds   = "build/backend/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +30,10 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, two-stage synchronizer in u_reset_sync"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and stitched into 16 chains after placement"

@@ -1,0 +1,186 @@
+# ============================================================================
+# floorplan.tcl : outline, SRAM rows, keep-outs and pins
+# ============================================================================
+
+source flow/setup.tcl
+load_design $flow_dir/1_synth.odb
+read_constraints
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized netlist
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set srams [sram_instances]
+if {[llength $srams] != 16} {
+  error "expected 16 SRAM macros, found [llength $srams]"
+}
+
+set utilization 0.48
+set aspect      1.5
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+
+# The core height is a multiple of 2.16 um, where the 0.27 um rows meet the
+# 0.048 um M4 pitch of the SRAM pins, so that SRAMs flush with either core
+# edge have their pins on track.
+set height_step [dbu 2.16]
+set site_width  [dbu 0.054]
+set core_height [expr {$height_step * round([dbu [expr {sqrt($core_area / $aspect)}]] / double($height_step))}]
+set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
+
+# Margin for the pins, also a multiple of 2.16 um
+set margin [dbu 4.32]
+set core [list [microns $margin] [microns $margin] \
+               [microns [expr {$margin + $core_width}]] [microns [expr {$margin + $core_height}]]]
+set die  [list 0 0 [microns [expr {2 * $margin + $core_width}]] [microns [expr {2 * $margin + $core_height}]]]
+
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_box [$block getCoreArea]
+set core_lx  [$core_box xMin]
+set core_ly  [$core_box yMin]
+set core_uy  [$core_box yMax]
+
+# ----------------------------------------------------------------------------
+# SRAM rows
+# ----------------------------------------------------------------------------
+# IM0 to IM3 sit flush with the north core edge and IM4 to IM7 with the south
+# edge, west to east. In each pair the group table is mirrored (MY) and the
+# queue is not (R0), so both pin edges face the channel between them.
+set west_band [dbu 10.8]
+set channel   [dbu 8.1]
+set halo      [dbu 1.08]
+set back_gap  [expr {2 * $halo}]
+
+proc snap_to_site {x} {
+  global core_lx site_width
+  return [expr {$core_lx + $site_width * int(ceil(($x - $core_lx) / double($site_width)))}]
+}
+
+foreach inst $srams {
+  set index [im_index $inst]
+  dict set pair $index [[$inst getMaster] getName] $inst
+}
+
+set pair_x [expr {$core_lx + $west_band}]
+for {set index 0} {$index < 8} {incr index} {
+  if {$index == 4} {
+    set pair_x [expr {$core_lx + $west_band}]
+  }
+  set table [dict get $pair $index fakeram_256x64]
+  set queue [dict get $pair $index fakeram7_256x32]
+  set table_width [[$table getMaster] getWidth]
+  set queue_width [[$queue getMaster] getWidth]
+  set height      [[$table getMaster] getHeight]
+  set y [expr {$index < 4 ? $core_uy - $height : $core_ly}]
+
+  $table setOrient MY
+  $table setLocation $pair_x $y
+  set queue_x [snap_to_site [expr {$pair_x + $table_width + $channel}]]
+  $queue setOrient R0
+  $queue setLocation $queue_x $y
+
+  foreach inst [list $table $queue] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "%-40s %-16s %4s  x %8.3f  y %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+  }
+  set pair_x [snap_to_site [expr {$queue_x + $queue_width + $back_gap}]]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# Rows stop one halo short of every SRAM. Pairs stand back to back one gap of
+# two halos apart, so no row is left between them.
+cut_rows -halo_width_x [microns $halo] -halo_width_y [microns $halo]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set die_box [$block getDieArea]
+set die_width  [microns [$die_box dx]]
+set die_height [microns [$die_box dy]]
+
+proc port_bits {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+proc bit_range {bus low count} {
+  set names {}
+  for {set bit $low} {$bit < $low + $count} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+# West: descriptors and grants, IM0 at the north end
+set segment [expr {$die_height / 8.0}]
+for {set index 0} {$index < 8} {incr index} {
+  set top    [expr {$die_height - $index * $segment}]
+  set bottom [expr {$top - $segment}]
+  set names [concat \
+    [bit_range desc_valid $index 1] [bit_range desc_data [expr {16 * $index}] 16] \
+    [bit_range desc_ready $index 1] [bit_range grant_valid $index 1] \
+    [bit_range grant_first $index 1] [bit_range grant_data [expr {16 * $index}] 16]]
+  set_io_pin_constraint -pin_names $names -region left:[format %.3f-%.3f $bottom $top]
+  set_io_pin_constraint -pin_names $names -group -order
+}
+
+# East: select, copy-mask and credit streams, stream 0 at the north end
+for {set stream 0} {$stream < 8} {incr stream} {
+  set top    [expr {$die_height - $stream * $segment}]
+  set bottom [expr {$top - $segment}]
+  set names [concat \
+    [bit_range xsel_first $stream 1] [bit_range xsel_data [expr {4 * $stream}] 4] \
+    [bit_range cmask_first $stream 1] [bit_range cmask_data [expr {8 * $stream}] 8] \
+    [bit_range credit_return [expr {8 * $stream}] 8]]
+  set_io_pin_constraint -pin_names $names -region right:[format %.3f-%.3f $bottom $top]
+  set_io_pin_constraint -pin_names $names -group -order
+}
+
+# South: clock and reset at the centre, scan to the west of them, AHB-Lite to the east
+set centre [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names {clk rst_n} \
+  -region bottom:[format %.3f-%.3f [expr {$centre - 1.0}] [expr {$centre + 1.0}]]
+set_io_pin_constraint -pin_names [port_bits {scan_*}] \
+  -region bottom:[format %.3f-%.3f [expr {$centre - 50.0}] [expr {$centre - 4.0}]]
+set_io_pin_constraint -pin_names [port_bits {ahb_*}] \
+  -region bottom:[format %.3f-%.3f [expr {$centre + 4.0}] [expr {$centre + 64.0}]]
+
+place_pins -hor_layers M4 -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+set core_um2 [expr {[microns $core_width] * [microns $core_height]}]
+set record [open $report_dir/floorplan.txt w]
+puts $record [format "%-28s %10.1f um2" "Standard-cell area" $cell_area]
+puts $record [format "%-28s %10.1f um2" "SRAM area (16 macros)" $macro_area]
+puts $record [format "%-28s %10.3f x %.3f um" "Core" [microns $core_width] [microns $core_height]]
+puts $record [format "%-28s %10.3f x %.3f um" "Die" $die_width $die_height]
+puts $record [format "%-28s %10.2f" "Aspect (width / height)" [expr {double($core_width) / $core_height}]]
+puts $record [format "%-28s %10.2f %%" "Starting utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
+close $record
+puts [exec cat $report_dir/floorplan.txt]
+
+write_db $flow_dir/2_1_floorplan.odb

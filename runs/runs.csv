@@ -1,0 +1,6 @@
+run,rtl,mc_window,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,note
+synth-0617,RTL of 06:17,4,floorplan,,,,,,20038.6,161807,timing-driven global placement stopped after 6 min in its first virtual repair; signoff --early passed on its floorplan
+synth-0627,RTL of 06:27,4,floorplan,,,,,,19726.5,156440,global placement stopped again in the same step
+synth-0641,RTL of 06:39,2,floorplan,,,,,,15540.2,125368,global placement failed on get_nets -of_objects of a port (script fault)
+place-trial-free-scan-en,6b59ac414f99,2,place,-50.0,-118445.7,,0.0985,,,,scan_en free for all repair; 16175 endpoints on scan_en paths
+place-trial,6b59ac414f99,2,place,217.5,0.0,14.5,0.0985,,16938.9,129358,placement parasitics and ideal clocks; 481 slew violations on scan-input ties; utilization 51.4%
