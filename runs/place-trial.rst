@@ -6,7 +6,8 @@ after ORFS synthesis, to read placed timing at the slow corner and to check
 the floorplan. Every figure below comes from run place-trial unless another
 run is named. That run placed the RTL whose concatenated sources (rtl/*.sv)
 hash to sha256 6b59ac414f99, at MC_WINDOW = 2, synthesized at 06:59 and
-placed at 07:55 on 2026-12-21. There is no commit yet to name.
+placed at 07:55 on 2026-12-21. That is the RTL of commit af2f783, which
+is unchanged at the commit that added this record.
 
 1. Commands
 -----------
