@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/gauley_sch.toml
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants coverage ci early clean
+.PHONY: all lint bench mutants coverage ci early signoff clean
 
 all: bench
 
@@ -46,7 +46,12 @@ coverage:
 early: flow-ci
 	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_gpl.odb
 
-ci: mutants flow-ci early
+ci: mutants coverage flow-ci early
+
+# ----------------------------------------------------------------------------
+# Sign-off: the whole rebuild to GDS, the signoff command and the own checks
+# ----------------------------------------------------------------------------
+signoff: signoff-run
 
 clean:
 	rm -rf build/signoff-* build/models

@@ -483,3 +483,24 @@ Two mutants survive. One throttles the prefetch stage of IM 1 to one ring read
 in flight, and one lets the live count of IM 2 miss a cell that waits for its
 discard grant. The interface states neither a prefetch rate nor how many cycles
 ``desc_ready`` may lag the live count, so neither has a test yet.
+
+13 RTL freeze
+=============
+
+The RTL is frozen from commit af2f783 on. The RTL, MC_WINDOW, the outline and
+the pin order are fixed from that commit. A later change to the RTL needs a
+reason from a report, a review or a failing test, written in its commit. The
+frozen figures are given below.
+
+==============================  ==========================================
+Item                            Frozen value
+==============================  ==========================================
+MC_WINDOW                       2
+Die                             280.80 x 190.08 um
+Core                            272.16 x 181.44 um (3:2)
+Synthesized cell area           15,350.2 um2 (124,624 cells)
+Macro area                      8,426.9 um2 (16 macros)
+Starting utilization            48.15%
+Pin order                       by edge and IM, as the floorplan stage
+                                places them from the port list
+==============================  ==========================================
