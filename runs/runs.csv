@@ -4,3 +4,7 @@ synth-0627,RTL of 06:27,4,floorplan,,,,,,19726.5,156440,global placement stopped
 synth-0641,RTL of 06:39,2,floorplan,,,,,,15540.2,125368,global placement failed on get_nets -of_objects of a port (script fault)
 place-trial-free-scan-en,6b59ac414f99,2,place,-50.0,-118445.7,,0.0985,,,,scan_en free for all repair; 16175 endpoints on scan_en paths
 place-trial,6b59ac414f99,2,place,217.5,0.0,14.5,0.0985,,16938.9,129358,placement parasitics and ideal clocks; 481 slew violations on scan-input ties; utilization 51.4%
+cts-first,6b59ac414f99,2,cts,170.8,0.0,-48.3,,,17874.0,135841,placement of 07:22; BUFx16f tree 292.5 to 343.2 ps; 13034 hold buffers and RSZ-0064 at 663 SRAM data inputs
+cts-leaf,6b59ac414f99,2,cts,174.7,0.0,-2.3,,,17241.8,125923,chains reordered by leaf net and HB cells for hold; 3116 hold buffers (1.8% of cell area)
+route-stalled,6b59ac414f99,2,global_route,,,,,,,,placement of 07:22 with scan_en unbuffered (18707 pins); stopped after 12 min in overflow iterations
+route-first,6b59ac414f99,2,global_route,76.7,0.0,9.2,0,,17523.7,126641,placement of 07:55; slack on global routes after repair (hold at FF) with 822 more hold buffers; area and cells after CTS; no overflow (26.7% usage); a first attempt was stopped by a SIGTERM from outside; detailed routing not finished
