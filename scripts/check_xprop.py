@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -14,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--work", default="build/backend/xprop")
 parser.add_argument("--reset-cycles", type=int, default=40)
 parser.add_argument("--cycles", type=int, default=300)
+parser.add_argument("--netlist", help="gate-level netlist to simulate in place of the RTL")
 args = parser.parse_args()
 
 CONTROLS = ["desc_ready", "grant_valid", "grant_first", "xsel_first", "cmask_first", "ahb_hreadyout", "ahb_hresp"]
@@ -82,13 +84,35 @@ endmodule
 # ----------------------------------------------------------------------------
 binary = work / "xprop.vvp"
 sources = design["files"] + [str(work / "fakeram.v"), str(work / "cells.v")]
+subject = "the RTL"
+
+# A netlist runs on the kit's cell models, renamed for each threshold flavour
+if args.netlist:
+    kit = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
+    models = sorted(kit.glob("asap7sc7p5t_*_RVT_TT_*.v"))
+    if not models:
+        sys.exit(f"xprop: no cell models in {kit}")
+    text = "\n".join(model.read_text() for model in models)
+    # The flop models clock through the delayed signals of their timing checks,
+    # which Icarus leaves undriven, so the checks are cut and the pins used directly.
+    text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", text, flags=re.S | re.M)
+    def drive_delayed(match):
+        body = match.group(0)
+        pins = sorted(set(re.findall(r"\bdelayed_(\w+)", body)))
+        assigns = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in pins)
+        return body.replace("endmodule", assigns + "endmodule")
+    text = re.sub(r"^module\b.*?^endmodule\b", drive_delayed, text, flags=re.S | re.M)
+    for flavour in ("L", "SL"):
+        (work / f"cells_{flavour}.v").write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
+    sources = [args.netlist, str(work / "fakeram.v"), str(work / "cells_L.v"), str(work / "cells_SL.v")]
+    subject = f"the netlist {args.netlist}"
 compile = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "xprop_tb", str(work / "xprop_tb.sv"), *sources],
                          capture_output=True, text=True)
 (work / "compile.log").write_text(compile.stdout + compile.stderr)
 if compile.returncode:
     errors = sorted({line.split(": ")[0] for line in compile.stderr.splitlines() if ": error:" in line})
-    print(f"xprop: Icarus could not compile the RTL, errors at {', '.join(errors[:12])}")
-    sys.exit(f"xprop: FAIL, the RTL does not compile in Icarus, see {work}/compile.log")
+    print(f"xprop: Icarus could not compile {subject}, errors at {', '.join(errors[:12])}")
+    sys.exit(f"xprop: FAIL, {subject} does not compile in Icarus, see {work}/compile.log")
 run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True)
 (work / "xprop.log").write_text(run.stdout + run.stderr)
 if run.returncode:
@@ -98,7 +122,7 @@ counts = dict((name, int(count)) for name, count in re.findall(r"^XPROP (\w+) (\
 if sorted(counts) != sorted(CONTROLS):
     sys.exit(f"xprop: the simulation reported {sorted(counts)}, see {work}/xprop.log")
 
-print(f"xprop: {args.cycles} cycles after {args.reset_cycles} cycles of reset, four-state Icarus on the RTL")
+print(f"xprop: {args.cycles} cycles after {args.reset_cycles} cycles of reset, four-state Icarus on {subject}")
 print(f"{'output':<16} {'unknown cycles':>15}")
 for name in CONTROLS:
     print(f"{name:<16} {counts[name]:>15}")
