@@ -4,7 +4,7 @@ Placement trial
 The first placement of the full RTL was run through the flow's own stages
 after ORFS synthesis, to read placed timing at the slow corner and to check
 the floorplan. Every figure below comes from run place-trial unless another
-run is named. That run placed the RTL whose concatenated sources (rtl/*.sv)
+run is named. That run placed the RTL whose concatenated sources (``rtl/*.sv``)
 hash to sha256 6b59ac414f99, at MC_WINDOW = 2, synthesized at 06:59 and
 placed at 07:55 on 2026-12-21. That is the RTL of commit af2f783, which
 is unchanged at the commit that added this record.
@@ -29,13 +29,13 @@ reran synthesis. The cell counts of the three complete runs are given below,
 and build/flow/reports/synth_cells_by_unit.txt has the latest by unit (also
 in synth-cells.txt beside this record).
 
-================  =============  ==========  ===========  ==========
-Synthesis run     MC_WINDOW      Cells       Area (um2)   Flops
-================  =============  ==========  ===========  ==========
-RTL of 06:17      4              161,807     20,038.6     23,030
-RTL of 06:27      4              156,440     19,726.5     23,038
-place-trial       2              124,624     15,350.2     18,640
-================  =============  ==========  ===========  ==========
+=============  =========  =======  ==========  ======
+Synthesis run  MC_WINDOW  Cells    Area (um2)  Flops
+=============  =========  =======  ==========  ======
+RTL of 06:17   4          161,807  20,038.6    23,030
+RTL of 06:27   4          156,440  19,726.5    23,038
+place-trial    2          124,624  15,350.2    18,640
+=============  =========  =======  ==========  ======
 
 At place-trial the matcher with its cover is 6,838 cells a copy and the
 enqueue unit 4,109, against 2,500 and 2,000 planned (Gauley-SCH
@@ -48,9 +48,9 @@ SLVT cells are 22.0% of the total, under the limit of 35%.
 The outline was computed from the synthesized area. The figures of the trial
 are listed below.
 
-==============================  ========================================
+==============================  ======================================
 Figure                          place-trial
-==============================  ========================================
+==============================  ======================================
 Core                            272.160 x 181.440 um (1.500)
 Die                             280.800 x 190.080 um
 Starting utilization            48.15% (cells and SRAMs over the core)
@@ -62,7 +62,7 @@ Utilization after placement     51.4%
 Setup WNS / TNS                 +217.5 ps / 0 ps
 Hold WNS (ideal clocks)         +14.5 ps
 Max slew violations             481, all on scan-input tie nets
-==============================  ========================================
+==============================  ======================================
 
 The 20 worst setup endpoints of clk are listed in place-trial-timing.txt.
 Nineteen run from a matcher to a link arbiter and one from an enqueue unit to

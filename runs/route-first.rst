@@ -38,13 +38,13 @@ Three trees were built on the placement of 07:22 and measured with placement
 parasitics before any repair. The latencies are the mean of the early and
 late arrival at each clock pin, as the port budgets take them.
 
-=========================  ==========  ==========  ==========  ==========
-Tree (SS)                  min ps      mean ps     max ps      SRAM max ps
-=========================  ==========  ==========  ==========  ==========
-BUFx12, clusters 24/40 um  307.6       342.2       361.2       361.2
-BUFx12, clusters 30/60 um  307.6       342.8       367.6       367.6
-BUFx16f, clusters 24/40 um 292.5       323.2       341.7       341.7
-=========================  ==========  ==========  ==========  ==========
+==========================  ======  =======  ======  ===========
+Tree (SS)                   min ps  mean ps  max ps  SRAM max ps
+==========================  ======  =======  ======  ===========
+BUFx12, clusters 24/40 um   307.6   342.2    361.2   361.2
+BUFx12, clusters 30/60 um   307.6   342.8    367.6   367.6
+BUFx16f, clusters 24/40 um  292.5   323.2    341.7   341.7
+==========================  ======  =======  ======  ===========
 
 The BUFx16f tree is the only one under the 350 ps cap, and is the one the
 flow builds. Its port registers start at 311.1 ps, so no root delay was
@@ -87,17 +87,17 @@ the platform's dont-use pattern bars. The margin went from 15 to 10 ps,
 because sign-off already carries 10 ps of hold uncertainty. The run
 cts-leaf made the table below.
 
-=================================  ==============  ==============
-Figure                             cts-first       cts-leaf
-=================================  ==============  ==============
-Hold endpoints before repair       11,622          2,917
-Hold buffers inserted              13,034          3,116
-Hold-buffer area (share of cells)  950.2 um2 (5.3%)  318.0 um2 (1.8%)
-Hold WNS / TNS at SS               -32.5 / -1125.6 ps  +14.9 / 0 ps
+=================================  ===================  ================
+Figure                             cts-first            cts-leaf
+=================================  ===================  ================
+Hold endpoints before repair       11,622               2,917
+Hold buffers inserted              13,034               3,116
+Hold-buffer area (share of cells)  950.2 um2 (5.3%)     318.0 um2 (1.8%)
+Hold WNS / TNS at SS               -32.5 / -1125.6 ps   +14.9 / 0 ps
 Hold WNS / TNS at FF               -48.3 / -23938.3 ps  -2.3 / -37.6 ps
-Setup WNS at SS                    +170.8 ps       +174.7 ps
-Run time of the stage              24 min          9 min
-=================================  ==============  ==============
+Setup WNS at SS                    +170.8 ps            +174.7 ps
+Run time of the stage              24 min               9 min
+=================================  ===================  ================
 
 The small hold miss at FF in cts-leaf comes from legalization after repair,
 and routing repairs it again.
@@ -146,10 +146,10 @@ and printed no further line for 13 minutes, until the whole stage ended
     Terminated
     route: FAILED after 828 s, see build/backend/logs/route.log
 
-No process of the back end sent that signal, and the machine's log shows no
-memory fault, so it came from outside the run. The stage was started again
-at 09:13 with the same inputs and repeated every figure above. This time
-hold repair ended after 8 minutes::
+The signal came from outside the flow: the run was stopped by mistake, when
+the log then on disk, still that of route-stalled, was read as this run's. The
+stage was started again at 09:13 with the same inputs and repeated every
+figure above. This time hold repair ended after 8 minutes::
 
     final |       2 |     822 |            0 |    +0.3% |  10.032 |   0.000 | u_im[2].u_enqueue/beat_bitmap[13]$_SDFF_PP0_/D
     [INFO RSZ-0032] Inserted 822 hold buffers.
@@ -158,15 +158,15 @@ The table gives slack on global-route parasitics before and after repair
 (build/backend/reports/global_route.txt). check_antennas found no violation,
 since the technology LEF has no antenna rules.
 
-===================  ==============  ==============
-Global routes        before repair   after repair
-===================  ==============  ==============
-Setup WNS at SS      +134.6 ps       +76.7 ps
-Setup TNS at SS      0               0
-Hold WNS at SS       not recorded    +26.8 ps
-Hold WNS at FF       -7.8 ps         +9.2 ps
-Setup WNS at FF      not recorded    +370.5 ps
-===================  ==============  ==============
+===============  =============  ============
+Global routes    before repair  after repair
+===============  =============  ============
+Setup WNS at SS  +134.6 ps      +76.7 ps
+Setup TNS at SS  0              0
+Hold WNS at SS   not recorded   +26.8 ps
+Hold WNS at FF   -7.8 ps        +9.2 ps
+Setup WNS at FF  not recorded   +370.5 ps
+===============  =============  ============
 
 Setup lost 58 ps at SS across this repair. The worst path after it runs from
 the slot counter u_slot_ctrl/g_region[0].region_cycle[1] to
@@ -181,10 +181,33 @@ is now above the 350 ps cap::
 
 The tree was sized on placement estimates with the clock wires at the M5
 resistance, and the router's layers give more. The clock check on extracted
-wires will say by how much. Detailed routing started at 09:37
-with 8 threads and had not ended when this record was written, so
-detailed routing, fill, the ECO, the GDS and the checks on them have no
-figures yet, and no layout picture of the routed block exists.
+wires will say by how much.
+
+Detailed routing of that run was lost when the session that ran it ended.
+The route stage was then run again in the project's own build folder from
+the same clock-tree database (identical sha256), with 14 threads
+(``make -f flow/backend.mk gds BACKEND_AFTER= BACKEND_THREADS=14``). Global
+routing and repair repeated every figure above. The first detailed-routing
+pass took 19.5 minutes, peaked at 45.8 GB of memory, and left 41,212
+violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4
+    CutSpcTbl            0      0      0      0      0    338      0    134
+    EOL                  0      0   2228      0    347      0    169      0
+    Metal Spacing      433      0    915      0   2025      0    500      0
+    Recheck             34      0   7375      0   4517      0    990      0
+    Short                0      2   2796    118    631     22    557     22
+    eolKeepOut           0      0  14223      0   1157      0    818      0
+
+The second pass ran at about a quarter of the first one's speed, so the stage
+could not end before this pass of work had to land, and it was stopped at
+10:35 in that pass. M2 carries 48% of its derated capacity in global routing
+(above), against 38% or less on every other layer, and the cells are packed
+at 51% around the round loop. The next route should lower M2's share in
+global routing (a larger adjustment on M2 and room on M5 and M7, which are
+barely used), pad the cells of the densest units, and run with 8 threads,
+whose memory fits the machine. Fill, the ECO, the GDS and the checks on them
+have no figures yet, and no layout picture of the routed block exists.
 
 Hold repair at this stage is slow for its size: 732 endpoints with a worst
 slack of -7.8 ps took 8 minutes, against about 5 minutes for 2,917 endpoints
