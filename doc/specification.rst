@@ -487,9 +487,12 @@ discard grant. The interface states neither a prefetch rate nor how many cycles
 13 RTL freeze
 =============
 
-The RTL is frozen from commit af2f783 on. The RTL, MC_WINDOW, the outline and
-the pin order are fixed from that commit. A later change to the RTL needs a
-reason from a report, a review or a failing test, written in its commit. The
+RTL freeze was declared at commit af2f783. The RTL, MC_WINDOW, the outline and
+the pin order are fixed from that commit, and the flow takes the frozen core
+as a setting. A later change to the RTL needs a reason from a report, a review
+or a failing test, written in its commit. One change followed, for the
+four-state reset check (run xprop-netlist): the slot sequencer and the AHB
+response registers reach a known state from unknown power-up contents. The
 frozen figures are given below.
 
 ==============================  ==========================================

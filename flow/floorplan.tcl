@@ -39,6 +39,14 @@ set site_width  [dbu 0.054]
 set core_height [expr {$height_step * round([dbu [expr {sqrt($core_area / $aspect)}]] / double($height_step))}]
 set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
 
+# The outline is fixed at RTL freeze, so the frozen core replaces the one
+# computed from the synthesized area once it is set
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  set core_width  [dbu $frozen_width]
+  set core_height [dbu $frozen_height]
+}
+
 # Margin for the pins, also a multiple of 2.16 um
 set margin [dbu 4.32]
 set core [list [microns $margin] [microns $margin] \

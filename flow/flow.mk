@@ -11,13 +11,16 @@ ORFS_REPORTS  := $(ORFS_DIR)/reports/asap7/gauley_sch/base
 export NUM_CORES         := 8
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+
+# Core outline in um, frozen at RTL freeze (Gauley-SCH specification, section 13)
+export FROZEN_CORE       := 272.16 181.44
 export FLOW_SDC          ?= constraints/func.sdc
 
 OPENROAD    := openroad -exit -no_splash -threads $(NUM_CORES)
 STAGE       := flow/stage.sh
 RTL_FILES    = $(sort $(wildcard rtl/*.sv))
 SDC_FILES    = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-SETTINGS     = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FLOW_SDC=$(FLOW_SDC)
+SETTINGS     = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FLOW_SDC=$(FLOW_SDC) FROZEN_CORE=$(FROZEN_CORE)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)

@@ -62,7 +62,8 @@ module gsch_ahb_regs
   logic [11:0] data_addr;
   logic        data_write;
   logic [2:0]  data_size;
-  logic [2:0]  reset_wait;
+  logic [3:0]  request_history;
+  logic [7:0]  take_history;
   logic [31:0] wdata_q;
 
   assign take = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -105,27 +106,33 @@ module gsch_ahb_regs
   // the pins before it is decoded. A transfer that meets the reset request
   // waits up to four cycles for it to end, which covers a write issued just
   // after rst_n rises while the synchronizer still holds the request. After
-  // that it ends in ERROR. Power-up contents of these flops run out the same
-  // way, so no phantom transfer completes.
+  // that it ends in ERROR. No data phase lasts eight cycles, so once the
+  // request has been high for four cycles and no transfer was taken for eight
+  // the response is forced idle. Shift registers, not counters, time both,
+  // so that unknown power-up contents are flushed to known values.
   logic waiting;
   logic finish;
   logic refuse;
+  logic expired;
+  logic flush;
   logic apply;
 
+  assign expired = ~|take_history[2:0];
+  assign flush   = &request_history & ~|take_history & ~take;
   assign waiting = ~ahb_hreadyout & ~ahb_hresp;
-  assign refuse  = waiting & ((rst_req & reset_wait[2]) | (~rst_req & ~core_rst & (size_fault | sequence_fault)));
+  assign refuse  = waiting & ((rst_req & expired) | (~rst_req & ~core_rst & (size_fault | sequence_fault)));
   assign finish  = waiting & ~rst_req & ~core_rst & ~size_fault & ~sequence_fault;
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      reset_wait <= '0;
-    end else if (waiting && rst_req && !reset_wait[2]) begin
-      reset_wait <= reset_wait + 3'd1;
-    end
+    request_history <= {request_history[2:0], rst_req};
+    take_history    <= {take_history[6:0], take};
   end
 
   always_ff @(posedge clk) begin
-    if (~ahb_hreadyout & ahb_hresp) begin
+    if (flush) begin
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else if (~ahb_hreadyout & ahb_hresp) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b1;
     end else if (waiting) begin

@@ -20,7 +20,7 @@ module gsch_slot_ctrl
   logic       running;
   logic [3:0] cycle;
   logic       stop_pending;
-  logic [2:0] beats_left;
+  logic [6:0] beats_shift;
 
   logic       commit;
   logic       stop;
@@ -29,39 +29,21 @@ module gsch_slot_ctrl
   logic       running_next;
   logic [3:0] cycle_next;
   logic       stop_pending_next;
-  logic [2:0] beats_left_next;
+  logic [6:0] beats_shift_next;
 
+  // The beats of a committed slot are counted in a shift register fed by the
+  // commit, not in a counter, so that from unknown power-up contents the
+  // sequencer reaches a known reset once the request has stopped the slots.
+  // The next-state terms use no select on reset_active for the same reason.
   assign commit     = running & (cycle == CYC_COMMIT);
   assign stop       = rst_req | stop_pending;
-  assign beats_busy = commit | (beats_left != 3'd0);
+  assign beats_busy = commit | (|beats_shift);
 
-  // A request may last one cycle only, so it is held in stop_pending until
-  // the internal reset asserts. The reset waits while beats of a committed
-  // slot are still to be sent (8 edges after the commit edge).
-  always_comb begin
-    if (reset_active) begin
-      reset_next        = rst_req;
-      running_next      = ~rst_req;
-      cycle_next        = 4'd0;
-      stop_pending_next = 1'b0;
-      beats_left_next   = 3'd0;
-    end
-    else begin
-      reset_next        = stop & ~beats_busy;
-      running_next      = running & ~stop;
-      cycle_next        = reset_next ? 4'd0 : cycle + 4'd1;
-      stop_pending_next = stop & ~reset_next;
-      if (commit) begin
-        beats_left_next = 3'd7;
-      end
-      else if (beats_left != 3'd0) begin
-        beats_left_next = beats_left - 3'd1;
-      end
-      else begin
-        beats_left_next = 3'd0;
-      end
-    end
-  end
+  assign reset_next        = stop & ~beats_busy;
+  assign running_next      = ~stop & (running | reset_active);
+  assign cycle_next        = (reset_next | reset_active) ? 4'd0 : cycle + 4'd1;
+  assign stop_pending_next = stop & ~reset_next;
+  assign beats_shift_next  = {beats_shift[5:0], commit};
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -69,7 +51,7 @@ module gsch_slot_ctrl
     running      <= running_next;
     cycle        <= cycle_next;
     stop_pending <= stop_pending_next;
-    beats_left   <= beats_left_next;
+    beats_shift  <= beats_shift_next;
   end
 
   // --------------------------------------------------------------------------

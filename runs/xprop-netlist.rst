@@ -43,12 +43,36 @@ pass. The AHB response registers (``ahb_hreadyout``, ``ahb_hresp``) have the
 same form: their next state depends on their own unknown state while the
 reset request is high.
 
-3. Fix, not yet made
---------------------
+3. Fix
+------
 
-The beats in flight can be held in an 8-bit shift register fed by the commit,
-which empties to known zeros in 8 cycles once ``slot_run`` is low, and the AHB
-response registers can be flushed through a short pipeline of the reset
-request. Both are RTL changes after freeze, with this run as their reason, and
-they need the flow to be run again. Until then the check stands as a listed
-miss (key ``xprop`` in signoff/pending).
+The beats in flight are now held in a 7-bit shift register fed by the commit,
+which empties to known zeros once ``slot_run`` is low, and the sequencer's
+next-state terms no longer select on its own unknown reset state. The AHB
+response registers are forced idle once the reset request has been high for
+four cycles and no transfer was taken for eight, which no data phase
+outlasts, and the four-cycle hold of a transfer that meets the reset is timed
+by a shift register of taken transfers instead of a counter. The change was
+checked in a copy of the project before it was committed: the testbench
+passed (15 of 15 items), mutants caught 28 of 30 and 19 of 20 with the same
+survivors as before, and coverage passed (3 of 3 items).
+
+The check was run again on a flat Yosys synthesis of the changed RTL
+(``build/lead/xprop`` of that copy)::
+
+    output            unknown cycles
+    desc_ready                   283
+    grant_valid                    0
+    grant_first                    0
+    xsel_first                     0
+    cmask_first                    0
+    ahb_hreadyout                  0
+    ahb_hresp                      0
+
+Six of the seven control outputs are now known from reset on. ``desc_ready``
+still turns unknown in the first slot after the release: the results register
+of unicast cells won (``res_uc_won``) of four of the eight queues of each
+matcher takes an unknown top bit at the end of cycle 11 of that slot, although
+no cell was queued. The unit counts then become unknown and with them
+``desc_ready``. The source of that bit is not traced yet, and the check stays
+a listed miss (key ``xprop`` in signoff/pending).
