@@ -94,5 +94,6 @@ Icarus Verilog and Python 3.
     make place      # synthesis, floorplan and placement
     make signoff    # rebuild to GDS, whole signoff run and own checks
 
-`.ci/run` installs what it needs and calls `make ci`. It takes about 40
-minutes, most of it synthesis and timing-driven global placement.
+`.ci/run` installs what it needs and calls `make ci`. A run of `.ci/run` in a
+fresh clone of commit a908fd0, with an empty HOME and no build folder, passed
+in 36 minutes, most of it synthesis and timing-driven global placement.
