@@ -84,4 +84,4 @@ gsch_sched_out.sv lines 89 and 150, each a variable index into a packed
 array followed by a part select), so the check fails before it simulates.
 Its bad case is a run with --reset-cycles 0, in which no register is ever
 reset. The floorplan targets are judged by scripts/check_floorplan.tcl,
-whose own demonstration is in check-floorplan-demo.rst.
+whose own demonstration is in the run record check-floorplan-demo.

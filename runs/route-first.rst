@@ -233,7 +233,7 @@ extracted timing at SS and FF, the insertion and skew on extracted wires
 latencies of section 2 are placement estimates, whose margins (port registers from
 311 ps, latest sink 342 ps) were chosen to absorb the change to extracted
 wires, and section 5 shows one flop at 362.7 ps on global routes already.
-The ECO stage has run only on the scratch block of
-backend-checks.rst, where it repaired, routed again and wrote its database.
+The ECO stage has run only on the scratch block of the
+run record backend-checks, where it repaired, routed again and wrote its database.
 The four-state check of the RTL does not run, because Icarus 13 does not
 compile gsch_enqueue.sv and gsch_sched_out.sv.

@@ -15,7 +15,7 @@ undriven.
 The check was run on 21 December on the synthesized netlist of the frozen RTL
 (commit af2f783, run place-trial) as follows::
 
-    python3 scripts/check_xprop.py --work build/lead/xprop --netlist build/flow/1_2_yosys.v
+    python3 scripts/check_xprop.py --work build/xprop --netlist build/flow/1_2_yosys.v
 
 It held ``rst_n`` low for 40 cycles and ran 300 cycles after the release. It
 failed::
@@ -58,7 +58,7 @@ passed (15 of 15 items), mutants caught 28 of 30 and 19 of 20 with the same
 survivors as before, and coverage passed (3 of 3 items).
 
 The check was run again on a flat Yosys synthesis of the changed RTL
-(``build/lead/xprop`` of that copy)::
+(``build/xprop`` of that copy)::
 
     output            unknown cycles
     desc_ready                   283
