@@ -10,9 +10,9 @@ It is one flat ASAP7 block, `gauley_sch`, with 16 SRAM macros, taken from
 SystemVerilog to GDS with OpenROAD-flow-scripts synthesis and the project's own
 Tcl stages.
 
-![Placed layout, run place-trial](runs/place-trial.png)
+![Placed layout, run place-freeze](runs/place-freeze.png)
 
-The picture is the placed block of run place-trial: SRAM pairs grey, enqueue
+The picture is the placed block of run place-freeze (commit 5e5e57e): SRAM pairs grey, enqueue
 units blue, matchers red, link arbiters green, register slave orange and
 schedule output purple.
 
@@ -23,18 +23,19 @@ figure, with the run that made it. Runs are recorded in `runs/`, and
 `runs/runs.csv` is their table. Runs place-trial, cts-leaf and route-first
 were made on the RTL of commit af2f783 (MC_WINDOW = 2). The testbench,
 mutation and coverage figures were measured again on commit 5e5e57e, the
-only RTL change after freeze, with the same results.
+only RTL change after freeze, with the same results, and that RTL was placed
+again in run place-freeze.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | WNS +217.5 ps placed (ideal clock), +174.9 ps after the tree, +76.7 ps on global routes; TNS 0 | place-trial, route-first |
+| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | WNS +215.7 ps placed (ideal clock); +174.9 ps after the tree and +76.7 ps on global routes for af2f783; TNS 0 | place-freeze, route-first |
 | Hold | met at SS and FF | +26.8 ps at SS, +9.2 ps at FF on global routes | route-first |
 | Port budgets | as the specification's table | constraints pass `signoff --early` | early run on place-trial |
 | Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried, backlog bounded | bench `workload` |
 | Schedule latency | at most 22 cycles | 21 cycles | bench `workload` |
-| Cells | about 50,000 (estimate) | 124,624 at MC_WINDOW = 2 | synthesis of place-trial |
-| SLVT share | at most 35% of cells | 22.0% after synthesis, 16.3% after the tree | place-trial, route-first |
-| Outline | 3:2, 48% starting utilization | core 272.16 x 181.44 um, 48.15% | place-trial |
+| Cells | about 50,000 (estimate) | 125,211 at MC_WINDOW = 2 | synthesis of place-freeze |
+| SLVT share | at most 35% of cells | 23.9% after synthesis; 16.3% after the tree for af2f783 | place-freeze, route-first |
+| Outline | 3:2, 48% starting utilization | core 272.16 x 181.44 um, 48.33% | place-freeze |
 | Layers | signals M1 to M7, power M8 and M9 | set in the flow, held by the floorplan check | place-trial |
 | Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | 292.4 to 343.1 ps at flops, 320.4 to 341.8 ps at SRAMs, skew 50.7 ps (placement estimate); one flop at 362.7 ps on global routes | cts-leaf, route-first |
 | Hold buffers | under 10% of cell area | 1.85% after the tree | route-first |
