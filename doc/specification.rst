@@ -501,9 +501,10 @@ Item                            Frozen value
 MC_WINDOW                       2
 Die                             280.80 x 190.08 um
 Core                            272.16 x 181.44 um (3:2)
-Synthesized cell area           15,350.2 um2 (124,624 cells)
+Synthesized cell area           15,350.2 um2 (124,624 cells), and
+                                15,439.5 um2 (125,211) at 5e5e57e
 Macro area                      8,426.9 um2 (16 macros)
-Starting utilization            48.15%
+Starting utilization            48.15%, and 48.33% at 5e5e57e
 Pin order                       by edge and IM, as the floorplan stage
                                 places them from the port list
 ==============================  ==========================================
