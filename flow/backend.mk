@@ -3,7 +3,10 @@
 # ============================================================================
 
 BACKEND_DIR       := build/backend
-BACKEND_THREADS   ?= 4
+BACKEND_THREADS   ?= 8
+# Detailed routing takes about 2.6 GB a thread at this size (run route-detail),
+# so 10 threads stay inside 48 GB. Results repeat at one thread count only.
+DRT_THREADS       ?= 10
 BACKEND_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 BACKEND_OPENROAD  ?= openroad -no_init -no_splash -exit
 BACKEND_SDC_FILES := constraints/func.sdc constraints/clock.tcl constraints/ports.tcl
@@ -14,7 +17,7 @@ DESIGN_TOP        ?= gauley_sch
 PLACED_ODB        ?= build/flow/3_place.odb
 BACKEND_AFTER     ?= place
 
-.PHONY: scan-stitch cts route finish eco gds own-checks signoff-run
+.PHONY: scan-stitch cts global-route route finish eco gds own-checks signoff-run
 
 # ----------------------------------------------------------------------------
 # Stages by content
@@ -58,14 +61,17 @@ scan-stitch: $(BACKEND_AFTER)
 cts: scan-stitch
 	$(call backend_stage,cts,$(BACKEND_DIR)/4_cts.odb,$(BACKEND_DIR)/3_stitch.odb flow/cts.tcl $(BACKEND_SDC_FILES),env CTS_STEP=tree $(BACKEND_OPENROAD) flow/cts.tcl && env CTS_STEP=repair $(BACKEND_OPENROAD) flow/cts.tcl)
 
-route: cts
-	$(call backend_stage,route,$(BACKEND_DIR)/5_route.odb,$(BACKEND_DIR)/4_cts.odb flow/route.tcl $(BACKEND_SDC_FILES),env BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/route.tcl)
+global-route: cts
+	$(call backend_stage,global_route,$(BACKEND_DIR)/5_1_grt.odb,$(BACKEND_DIR)/4_cts.odb flow/global_route.tcl $(BACKEND_SDC_FILES),env BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/global_route.tcl)
+
+route: global-route
+	$(call backend_stage,route,$(BACKEND_DIR)/5_route.odb,$(BACKEND_DIR)/5_1_grt.odb flow/detailed_route.tcl,env DRT_THREADS=$(DRT_THREADS) $(BACKEND_OPENROAD) flow/detailed_route.tcl)
 
 finish: route
 	$(call backend_stage,finish,$(BACKEND_DIR)/6_1_fill.odb,$(BACKEND_DIR)/5_route.odb flow/finish.tcl,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 eco: finish
-	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),env BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),env ECO_STEP=measure BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl && env ECO_STEP=repair DRT_THREADS=$(DRT_THREADS) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -83,7 +89,10 @@ GDS_CELLS := $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
 gds: eco
 	$(call backend_stage,gds,$(BACKEND_DIR)/6_final.gds,$(BACKEND_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS),$(MAKE) --no-print-directory -f flow/backend.mk stream-gds)
 
-.PHONY: stream-gds
+route-picture: gds
+	$(call backend_stage,route_picture,$(BACKEND_DIR)/reports/6_final.png,$(BACKEND_DIR)/6_final.gds flow/route_picture.py,klayout -zz -r flow/route_picture.py -rd gds=$(BACKEND_DIR)/6_final.gds -rd png=$(BACKEND_DIR)/reports/6_final.png)
+
+.PHONY: stream-gds route-picture
 stream-gds:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
@@ -117,7 +126,7 @@ own-checks: gds
 	  echo "$$result $$name" | tee -a $(OWN_RESULTS); \
 	}; \
 	run scan_shift scripts/check_scan_shift.py; \
-	run xprop scripts/check_xprop.py; \
+	run xprop scripts/check_xprop.py --netlist $(BACKEND_DIR)/6_final.v; \
 	run clock_tree scripts/check_clock_tree.tcl; \
 	run hold_buffers scripts/check_hold_buffers.tcl; \
 	run slvt_share scripts/check_slvt_share.tcl; \

@@ -188,13 +188,16 @@ if {$step eq "tree"} {
   puts "cts: scan chains reordered by leaf net, $boundaries steps between leaves"
 
   # --------------------------------------------------------------------------
-  # Root delay
+  # Port driver and root delay
   # --------------------------------------------------------------------------
-  # The tree builder balances the sinks but sets no insertion delay. Port
-  # registers must see 290 to 350 ps, so buffers are added between the clk
-  # pin and the root until the earliest port register is at 305 ps, as long
-  # as the latest sink stays at 335 ps or less. The margins cover the change
-  # from placement estimates to extracted wires.
+  # The tree builder puts a root buffer with a single load ahead of the
+  # tree's first level, at the centre of the sinks and 93 um from the clk
+  # pin. That stage cost 46 ps at SS in run cts-freeze, whose latest sink was
+  # at 357 ps. It is taken out, and a buffer at the pin drives the trunk in
+  # its place. Port registers must see 290 to 350 ps, so more buffers are then
+  # added at the pin while the earliest port register is below 290 ps and the
+  # latest sink below 315 ps. Global routes added about 20 ps to these
+  # placement estimates in run route-first.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -235,12 +238,40 @@ if {$step eq "tree"} {
   set pin_x [[$clock_pin getBBox] xCenter]
   set pin_y [[$block getCoreArea] yMin]
   set step_y [expr {[$block getDbUnitsPerMicron] * 2}]
-  set added 0
   lassign [latency_range $port_registers] port_low all_high
-  puts [format "cts: port registers from %.1f ps, latest sink %.1f ps, before root delay" $port_low $all_high]
-  while {$port_low < 305.0 && $all_high < 335.0 && $added < 12} {
+  puts [format "cts: port registers from %.1f ps, latest sink %.1f ps, before the port driver" $port_low $all_high]
+
+  set port_net [$clock_pin getNet]
+  foreach iterm [$port_net getITerms] {
+    set root [$iterm getInst]
+    set output [[$root findITerm Y] getNet]
+    if {![regexp {^BUF} [[$root getMaster] getName]] || [llength [$output getITerms]] != 2} {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $root} {
+        $load disconnect
+        $load connect $port_net
+      }
+    }
+    puts "cts: root buffer [$root getName] with a single load taken out"
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets [[$clock_pin getNet] getName]] \
+    -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] \
+                    [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clkbuf_port -net_name clknet_port
+  estimate_parasitics -placement
+  lassign [latency_range $port_registers] port_low all_high
+  puts [format "cts: port registers from %.1f ps, latest sink %.1f ps, with the port driver" $port_low $all_high]
+
+  set added 0
+  while {$port_low < 290.0 && $all_high < 315.0 && $added < 12} {
     set location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] \
-                       [expr {double($pin_y + $added * $step_y) / [$block getDbUnitsPerMicron]}]]
+                       [expr {double($pin_y + ($added + 1) * $step_y) / [$block getDbUnitsPerMicron]}]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$clock_pin getNet] getName]] \
       -location $location -buffer_name clk_root_delay_$added -net_name clk_root_delay_$added
     incr added

@@ -2,11 +2,15 @@
 # eco.tcl : timing ECO on the routed database
 # ============================================================================
 
+# extract_parasitics drops the router's patches from the database in memory,
+# so the slack is measured in a session of its own (ECO_STEP=measure), and the
+# repair and the final views come from a fresh read (ECO_STEP=repair).
+set step         $::env(ECO_STEP)
 set backend_dir  build/backend
 set report_dir   $backend_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
-set_thread_count $::env(BACKEND_THREADS)
+set_thread_count [expr {$step eq "repair" ? $::env(DRT_THREADS) : $::env(BACKEND_THREADS)}]
 
 # ----------------------------------------------------------------------------
 # Libraries at SS and FF
@@ -71,28 +75,53 @@ proc record_slacks {title figures} {
 # Slack on extracted parasitics
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract $backend_dir/eco_before.spef
-set before [slacks]
-close [open $report_dir/eco.txt w]
-record_slacks "Before the ECO, extracted" $before
+if {$step eq "measure"} {
+  extract $backend_dir/eco_before.spef
+  set before [slacks]
+  close [open $report_dir/eco.txt w]
+  record_slacks "Before the ECO, extracted" $before
 
-set failing 0
-dict for {corner values} $before {
-  if {[dict get $values max] < 0 || [dict get $values min] < 0} {
-    set failing 1
+  set failing 0
+  dict for {corner values} $before {
+    if {[dict get $values max] < 0 || [dict get $values min] < 0} {
+      set failing 1
+    }
   }
+  set flag [open $backend_dir/eco_needed w]
+  puts $flag $failing
+  close $flag
+  exit
 }
+set failing [string trim [exec cat $backend_dir/eco_needed]]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Pins of every net before the repair, by instance and place
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
 if {$failing} {
   remove_fillers
+  set before_pins [net_pins $block]
 
   # The resizer estimates the nets that it edits from global routes. Those
-  # kept with the routed database, or read back from its guide file, stop it
-  # on nets that they do not reach (RSZ-0074), so global routing is run
-  # afresh. Every net then takes its extracted parasitics back.
+  # kept with the routed database stop it on nets that they do not reach
+  # (RSZ-0074), so global routing is run afresh, and every net then takes its
+  # extracted parasitics back.
   global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
   estimate_parasitics -global_routing
   foreach corner {ss ff} {
@@ -104,23 +133,38 @@ if {$failing} {
   if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
   }
+
+  # Only new and resized cells move in legalisation
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
   detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-
-  # The new guides no longer hold every old wire, and the router stops on
-  # such nets (checkConnectivity break), so every signal and clock wire is
-  # removed and the whole block is routed again along the new guides.
+  # Wires of nets whose pins changed or moved are removed, and only those
+  # nets are routed again
+  set after_pins [net_pins $block]
   set rerouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [dict get $after_pins $name]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
-  puts "eco: wires of $rerouted nets removed"
+  puts "eco: wires of $rerouted changed nets removed"
 
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
     -droute_end_iter 64 \
@@ -130,13 +174,9 @@ if {$failing} {
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
-
-  extract $backend_dir/eco_after.spef
-  record_slacks "After the ECO, extracted" [slacks]
 } else {
   puts "eco: no setup or hold violation at SS or FF, the database is kept as it is"
 }
-puts [exec cat $report_dir/eco.txt]
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -144,3 +184,9 @@ puts [exec cat $report_dir/eco.txt]
 write_db $backend_dir/6_final.odb
 write_def $backend_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $backend_dir/6_final.v
+
+if {$failing} {
+  extract $backend_dir/eco_after.spef
+  record_slacks "After the ECO, extracted" [slacks]
+}
+puts [exec cat $report_dir/eco.txt]

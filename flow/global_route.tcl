@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global routing, repair and detailed routing
+# global_route.tcl : global routing and repair on global-route parasitics
 # ============================================================================
 
 set backend_dir  build/backend
@@ -41,8 +41,14 @@ read_sdc constraints/func.sdc
 # ----------------------------------------------------------------------------
 # Signals stay on M2 to M7, because M8 and M9 carry the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
+# The first detailed routing of this block (run route-detail) left 41,212
+# violations after its first pass, 14,223 of them end-of-line keep-outs and
+# 7,375 rechecks on M2, where the cells' pins are reached. M2 and M3 are
+# therefore kept lighter for pin access, and the through wires go higher:
+# global routing used 26.7% of the capacity, so the upper layers have room.
+set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
 
 pin_access
 global_route \
@@ -90,36 +96,4 @@ write_guides $backend_dir/route.guide
 # unless the kit changes.
 check_antennas -report_file $report_dir/antenna_global_route.txt
 
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc $report_dir/route_drc.rpt \
-  -output_maze $backend_dir/maze.log \
-  -droute_end_iter 64 \
-  -or_seed 42 \
-  -verbose 1
-
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $report_dir/route_drc.rpt]]
-}
-puts "route: $violations router violations left"
-
-check_antennas -report_file $report_dir/antenna_detailed_route.txt
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "route: $unrouted signal nets without wires"
-if {$unrouted} {
-  error "$unrouted signal nets have no wires after detailed routing"
-}
-
-write_db $backend_dir/5_route.odb
+write_db $backend_dir/5_1_grt.odb
