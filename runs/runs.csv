@@ -10,3 +10,5 @@ route-stalled,6b59ac414f99,2,global_route,,,,,,,,placement of 07:22 with scan_en
 route-first,6b59ac414f99,2,global_route,76.7,0.0,9.2,0,,17523.7,126641,placement of 07:55; slack on global routes after repair (hold at FF) with 822 more hold buffers; area and cells after CTS; no overflow (26.7% usage); a first attempt was stopped by a SIGTERM from outside; detailed routing not finished
 route-detail,6b59ac414f99,2,detailed_route,76.7,0.0,9.2,0,41212,17523.7,126641,rerun of route-first in the build folder with 14 threads; first detailed pass 19.5 min at 45.8 GB with 41212 violations (mostly M2); stopped at 10:35 in the second pass; slack on global routes
 place-freeze,3ebb023b77c9,2,place,215.7,0.0,14.1,0.0989,,,125211,RTL of commit 5e5e57e; frozen core 272.16 x 181.44 um at 48.33% starting utilization; placement parasitics and ideal clocks
+cts-freeze,3ebb023b77c9,2,cts,83.5,0.0,2.1,,,,,placement of place-freeze; flops 289.3 to 344.6 ps and SRAM pins 321.6 to 352.1 ps at SS (placement parasitics); 3173 hold buffers; global routing stopped during repair for the next tree
+clock-root,3ebb023b77c9,2,global_route,130.7,0.0,10.0,0,,,,single-load root buffer taken out and a BUFx24 at the clk pin; flops 290.3 to 337.7 ps after CTS repair; on global routes sinks 297.0 to 355.7 ps and port registers 308.2 to 335.5 ps; 3065 + 125 hold buffers; hold at FF
