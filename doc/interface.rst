@@ -272,6 +272,15 @@ so a ring index in a grant always names exactly one cell. Since the head window
 lets cells retire out of order, an index freed by a younger cell becomes
 reusable only when every older cell has retired.
 
+Every live entry counts toward the limit at which ``desc_ready`` falls
+(section 4.2), and a cell that waits for its discard grant is still live. For
+this count a cell retires at the commit of the slot whose grant carries its
+last copy (cycle 13 after that slot's snapshot), or in the cycle in which its
+discard grant is at the pins. If the count is at the limit or above after
+rising edge t, ``desc_ready`` is low at edge t + 2. One more descriptor can
+therefore be accepted at edge t + 1, and no IM ever has more than 249 live
+entries.
+
 6.3 Head window and prefetch
 ----------------------------
 
@@ -283,6 +292,16 @@ bitmap read then names, and the bitmap read then gives the copy masks of every
 copy of the cell. A cell whose residual fanout becomes empty at prefetch retires
 with a discard grant and never becomes a head. A head freed at commit is
 replaced from the prefetch stage before the next snapshot.
+
+The prefetch stage must read and look up MC_WINDOW cells per slot while the
+queue port also takes eight ring writes per slot, the load of the access
+budget in the Gauley-SCH specification (section 5.2). An IM may receive one
+multicast descriptor per port in every slot, as a burst in eight consecutive
+cycles at the same place in each slot, with each cell for one OM over links
+that have credit, so that every head is granted in full in the slot in which
+it is presented. At every snapshot such an IM must present MC_WINDOW heads,
+or all of its live cells accepted 32 or more cycles before the snapshot if
+there are fewer, wherever the burst is placed in the slot.
 
 6.4 Group rewrite while cells are queued
 ----------------------------------------

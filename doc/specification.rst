@@ -449,7 +449,7 @@ and its own copy of the pointers. The runs are listed below.
 Run               Content
 ================  ===============================================================
 ``workload``      Uniform unicast at 90% per port, throughput and latency figures
-``mcast_cover``   Partial and full covers, heads presented per slot
+``mcast_cover``   Partial and full covers, heads presented per slot, head supply
 ``offer``         Offer contention of review finding R1
 ``rewrite``       Group rewrites word by word in mid-traffic
 ``credits``       Exhaustion, returns at zero and at the limit, LIMIT changes
@@ -457,7 +457,7 @@ Run               Content
 ``first_access``  Reset entry and exit edges, first access on every port
 ``order``         Per-port order of unicast and multicast cells
 ``starvation``    Pointer pattern of review case S4
-``ring``          Ring liveness with a long-blocked head
+``ring``          Ring liveness with a long-blocked head, live count at the limit
 ``framing``       Slot framing and register map
 ``mixed``         Mixed random traffic, second seed
 ================  ===============================================================
@@ -473,16 +473,21 @@ Figure                               Result        Target
 ===================================  ============  =========
 Unicast carried at 90% load          100.1%        99.5%
 Snapshot to last beat                21 cycles     22
-Mutants caught, all                  28 of 30      85%
+Mutants caught, all                  30 of 30      85%
 Mutants caught, control              19 of 20      70%
 Line coverage                        100%          90%
 Branch coverage                      98.3%         90%
 ===================================  ============  =========
 
-Two mutants survive. One throttles the prefetch stage of IM 1 to one ring read
-in flight, and one lets the live count of IM 2 miss a cell that waits for its
-discard grant. The interface states neither a prefetch rate nor how many cycles
-``desc_ready`` may lag the live count, so neither has a test yet.
+Every run also checks each IM's live count against ``desc_ready`` (section 6.2
+of the interface document), and ``mcast_cover`` checks the head supply at the
+load of the access budget (its section 6.3). One control mutant survives. It
+reloads the matcher's unicast results in every cycle instead of at the resolve
+cycle, and those results are read only at the commit, two cycles later, with
+unchanged inputs. Its grant and ``desc_ready`` traces in all twelve runs were
+identical to those of the RTL, so no test at the ports can catch it. The
+mutation check counts it as a survivor because its proof leaves out the slot
+controller.
 
 13 RTL freeze
 =============

@@ -128,6 +128,45 @@ module gauley_sch_tb;
   endfunction
 
   // ==========================================================================
+  // Live ring entries against desc_ready
+  // ==========================================================================
+  // The count at cycle x is taken LIVE_LAG cycles later, once every grant
+  // that retires a cell by cycle x has been seen at the pins.
+  localparam int LIVE_LAG = 16;
+
+  mc_cell live_cells[NUM_IM][$];
+  bit     ready_history[NUM_IM][32];
+  longint live_from = 0;
+  int     live_peak = 0;
+
+  function automatic void track_live(longint c);
+    longint x = c - LIVE_LAG;
+    for (int i = 0; i < NUM_IM; i++) begin
+      ready_history[i][c % 32] = desc_ready[i];
+    end
+    if (x < live_from) begin
+      return;
+    end
+    for (int i = 0; i < NUM_IM; i++) begin
+      int live;
+      while (live_cells[i].size() > 0 && live_cells[i][0].retired && model.retired_from(live_cells[i][0]) <= x) begin
+        void'(live_cells[i].pop_front());
+      end
+      live = live_cells[i].size();
+      for (int n = live_cells[i].size() - 1; n >= 0 && live_cells[i][n].accept_cycle > x; n--) begin
+        live--;
+      end
+      if (live > live_peak) begin
+        live_peak = live;
+      end
+      if (live >= LIVE_LIMIT && ready_history[i][(x + 1) % 32]) begin
+        report_error($sformatf("IM %0d desc_ready high at edge %0d with %0d live ring entries after edge %0d (section 6.2)",
+                               i, x + 2, live, x));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Input-module models
   // ==========================================================================
   class desc_item;
@@ -220,6 +259,9 @@ module gauley_sch_tb;
             item.accept_cycle = c + 1;
             item.id           = model.accept(i, item.data, c + 1);
             accepted++;
+            if (item.data[15]) begin
+              live_cells[i].push_back(model.mc_by_id[item.id]);
+            end
           end
         end
       end
@@ -456,7 +498,33 @@ module gauley_sch_tb;
   longint   uc_window_to   = 0;
   longint   uc_window_cells = 0;
   longint   cells_in_slot  = 0;
+  bit       supply_check   = 1'b0;
+  longint   supply_slots   = 0;
 
+  // A cell waiting this long is past the queue and the prefetch stage (section 6.3)
+  localparam int SUPPLY_AGE = 32;
+
+  // Every head of the steady load is granted in full, so the multicast grants
+  // of an IM count the heads that it presented
+  function automatic void check_supply(longint snap);
+    for (int i = 0; i < NUM_IM; i++) begin
+      int waiting  = model.waiting_cells(i, snap, SUPPLY_AGE);
+      int expected = (waiting < model.window) ? waiting : model.window;
+      int granted  = 0;
+      for (int j = 0; j < 8; j++) begin
+        if (capture_valid[i][j] && capture_grant[i][j][15]) begin
+          granted++;
+        end
+      end
+      if (granted < expected) begin
+        report_error($sformatf("slot %0d: IM %0d granted %0d heads with %0d cells waiting %0d cycles, expected %0d (section 6.3)",
+                               snap, i, granted, waiting, SUPPLY_AGE, expected));
+      end
+      if (expected == model.window) begin
+        supply_slots++;
+      end
+    end
+  endfunction
 
   function automatic void end_slot_beats(longint c);
     int last_beat = -1;
@@ -469,6 +537,9 @@ module gauley_sch_tb;
     end
     if (last_beat >= 0 && int'(c - 7 + last_beat - slot_snap) > latency_max) begin
       latency_max = int'(c - 7 + last_beat - slot_snap);
+    end
+    if (supply_check) begin
+      check_supply(slot_snap);
     end
     model.check_slot(slot_snap, capture_valid, capture_grant, capture_select, capture_mask);
     quiet_slots = (last_beat < 0) ? quiet_slots + 1 : 0;
@@ -514,6 +585,10 @@ module gauley_sch_tb;
         phase_known = 1'b1;
         model.reset(c);
         resets_done++;
+        for (int i = 0; i < NUM_IM; i++) begin
+          live_cells[i].delete();
+        end
+        live_from = c;
         while (deferred_writes.size() > 0) begin
           ahb_request r = deferred_writes.pop_front();
           void'(model.register_write(r.address, r.wdata, c));
@@ -633,6 +708,7 @@ module gauley_sch_tb;
     end
 
     monitor(c);
+    track_live(c);
     if (phase_known && phase_of(c) == 0 && checks_on) begin
       generate_slot();
     end
@@ -979,6 +1055,60 @@ module gauley_sch_tb;
   endtask
 
   // ==========================================================================
+  // Head supply at the load of the access budget
+  // ==========================================================================
+  // Every IM takes one cell per port and slot, as a burst of eight cycles at
+  // the same place in each slot, for OM i alone, so that no two IMs meet on a
+  // link. The burst moves through all sixteen places, and the queues drain
+  // between places.
+  function automatic int offered_left();
+    int total = 0;
+    for (int i = 0; i < NUM_IM; i++) begin
+      total += pending[i].size();
+    end
+    return total;
+  endfunction
+
+  task automatic head_supply();
+    int load_slots = 6;
+    int waited;
+
+    for (int i = 0; i < NUM_IM; i++) begin
+      write_group(200 + i, fanout_bitmap(8'd1 << i, i));
+    end
+    set_limits(8);
+    ahb_idle();
+    return_min   = 4;
+    return_max   = 12;
+    supply_check = 1'b1;
+
+    for (int place = 0; place < 16; place++) begin
+      longint base = snapshot_after(stable_cycle + 20) + place;
+      for (int s = 0; s < load_slots; s++) begin
+        for (int p = 0; p < 8; p++) begin
+          for (int i = 0; i < NUM_IM; i++) begin
+            void'(push_desc(i, mc_descriptor(p, 200 + i), base + 16*s + p - 1, 1'b1));
+          end
+        end
+      end
+      while (stable_cycle < base + 16*load_slots + 8) begin
+        @(posedge clk);
+      end
+      waited = 0;
+      while (model.mc_backlog() != 0 || offered_left() != 0) begin
+        wait_slots(1);
+        waited++;
+        if (waited > 60) begin
+          report_error($sformatf("head supply, place %0d: %0d multicast cells left after 60 slots", place, model.mc_backlog()));
+          break;
+        end
+      end
+    end
+    wait_slots(2);
+    supply_check = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run: multicast with partial covers
   // ==========================================================================
   task automatic run_mcast_cover();
@@ -1042,9 +1172,11 @@ module gauley_sch_tb;
     $display("FIGURE mc_heads_per_slot %.2f", dut_heads);
     $display("FIGURE mc_heads_per_slot_model %.2f", model_heads);
     drain(600);
+    head_supply();
+    drain(100);
     check_registers();
-    finish_run($sformatf(", copies %0d, cells served across slots %0d, heads per slot %.2f (model %.2f)",
-                         model.mc_copies, model.partial_cells, dut_heads, model_heads));
+    finish_run($sformatf(", copies %0d, cells served across slots %0d, heads per slot %.2f (model %.2f), slots with a full window %0d",
+                         model.mc_copies, model.partial_cells, dut_heads, model_heads, supply_slots));
   endtask
 
   // ==========================================================================
@@ -1618,6 +1750,32 @@ module gauley_sch_tb;
       end
     end
 
+    // Discards at the live limit. The rings fill with cells of group 8 while
+    // every link is closed, and group 8 then moves to a disjoint OM, so the
+    // oldest live cell of each IM waits for its discard grant while the
+    // stream keeps the ring at 248 entries.
+    drain(800);
+    write_group(8, 64'h0000_0000_0000_0001);
+    set_limits(0);
+    ahb_idle();
+    for (int i = 0; i < NUM_IM; i++) begin
+      for (int n = 0; n < 300; n++) begin
+        void'(push_desc(i, mc_descriptor(n % 8, 8), 0, 1'b1));
+      end
+    end
+    wait_slots(20);
+    for (int i = 0; i < NUM_IM; i++) begin
+      if (model.live_entries(i) < LIVE_LIMIT) begin
+        report_error($sformatf("IM %0d holds %0d live ring entries with every link closed, expected %0d", i, model.live_entries(i), LIVE_LIMIT));
+      end
+    end
+    write_group(8, 64'h0000_0000_0000_0100);
+    ahb_idle();
+    set_limits(8);
+    ahb_idle();
+    wait_slots(16);
+    drain(800);
+
     // Every credit held: the rings fill with cells that cannot move
     for (int l = 0; l < NUM_LINKS; l++) begin
       credit_hold[l] = 1'b1;
@@ -1636,8 +1794,8 @@ module gauley_sch_tb;
     if (model.mc_max_live > 255) begin
       report_error($sformatf("%0d live ring entries, more than the ring has indices (section 6.2)", model.mc_max_live));
     end
-    finish_run($sformatf(", largest live ring %0d (%0d while sampled), rings at 248 or more %0d, multicast cells on IM 0 %0d",
-                         model.mc_max_live, live_max_seen, low_while_full, model.mc_next_seq[0]));
+    finish_run($sformatf(", largest live ring %0d (%0d while sampled, %0d at the pins), rings at 248 or more %0d, multicast cells on IM 0 %0d",
+                         model.mc_max_live, live_max_seen, live_peak, low_while_full, model.mc_next_seq[0]));
   endtask
 
   // ==========================================================================

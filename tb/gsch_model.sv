@@ -19,6 +19,10 @@ package gsch_model_pkg;
   // A descriptor accepted at edge t is in every snapshot at t + 6 or later
   localparam int DESC_SURE    = 6;
 
+  // Live ring entries that close desc_ready, and the commit cycle of a slot
+  localparam int LIVE_LIMIT   = 248;
+  localparam int COMMIT_CYCLE = 13;
+
   // Returns and register writes this close to a snapshot may land either side
   localparam int RETURN_SURE  = 4;
   localparam int REG_SURE     = 4;
@@ -341,6 +345,26 @@ package gsch_model_pkg;
     function int live_entries(int im);
       drop_retired(im);
       return mc_live[im].size();
+    endfunction
+
+    // First cycle in which a retired cell no longer counts as live, -1 while it
+    // is not retired
+    function longint retired_from(mc_cell record);
+      if (!record.retired) begin
+        return -1;
+      end
+      return record.discarded ? record.retire_cycle : record.retire_cycle + COMMIT_CYCLE;
+    endfunction
+
+    // Cells of an IM accepted at least age cycles before a snapshot and not yet retired
+    function int waiting_cells(int im, longint snap, int age);
+      int total = 0;
+      foreach (mc_live[im][n]) begin
+        if (!mc_live[im][n].retired && mc_live[im][n].accept_cycle <= snap - age) begin
+          total++;
+        end
+      end
+      return total;
     endfunction
 
     // ------------------------------------------------------------------------
