@@ -134,8 +134,11 @@ own-checks: gds
 	  MAX_ROUTING_LAYER=M7 $(BACKEND_OPENROAD) scripts/check_floorplan.tcl; \
 	exit $$failed
 
-signoff-run: gds
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
+signoff-run: gds route-picture
 	@status=0; \
-	signoff run signoff/gauley_sch.toml --out build/signoff || status=1; \
+	signoff run signoff/gauley_sch.toml --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -12,3 +12,4 @@ route-detail,6b59ac414f99,2,detailed_route,76.7,0.0,9.2,0,41212,17523.7,126641,r
 place-freeze,3ebb023b77c9,2,place,215.7,0.0,14.1,0.0989,,,125211,RTL of commit 5e5e57e; frozen core 272.16 x 181.44 um at 48.33% starting utilization; placement parasitics and ideal clocks
 cts-freeze,3ebb023b77c9,2,cts,83.5,0.0,2.1,,,,,placement of place-freeze; flops 289.3 to 344.6 ps and SRAM pins 321.6 to 352.1 ps at SS (placement parasitics); 3173 hold buffers; global routing stopped during repair for the next tree
 clock-root,3ebb023b77c9,2,global_route,130.7,0.0,10.0,0,,,,single-load root buffer taken out and a BUFx24 at the clk pin; flops 290.3 to 337.7 ps after CTS repair; on global routes sinks 297.0 to 355.7 ps and port registers 308.2 to 335.5 ps; 3065 + 125 hold buffers; hold at FF
+route-freeze,3ebb023b77c9,2,detailed_route,,,,0,0,,,tree of clock-root; 10 threads; clean after 7 passes in 73.5 min at 43.8 GB peak; M2 145353 um of 1028664 um; slack in signoff-first
