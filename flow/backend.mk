@@ -71,7 +71,7 @@ finish: route
 	$(call backend_stage,finish,$(BACKEND_DIR)/6_1_fill.odb,$(BACKEND_DIR)/5_route.odb flow/finish.tcl,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 eco: finish
-	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),env ECO_STEP=measure BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl && env ECO_STEP=repair DRT_THREADS=$(DRT_THREADS) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),for step in measure repair route after; do env ECO_STEP=$$step DRT_THREADS=$(DRT_THREADS) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/eco.tcl || exit 1; done)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -139,6 +139,6 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: gds route-picture
 	@status=0; \
-	signoff run signoff/gauley_sch.toml --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gauley_sch.toml --out build/signoff/gauley_sch $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

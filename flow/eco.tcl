@@ -3,14 +3,26 @@
 # ============================================================================
 
 # extract_parasitics drops the router's patches from the database in memory,
-# so the slack is measured in a session of its own (ECO_STEP=measure), and the
-# repair and the final views come from a fresh read (ECO_STEP=repair).
+# so the slack is measured in a session of its own (ECO_STEP=measure). The
+# repair (ECO_STEP=repair) starts from a fresh read, and the changed nets are
+# routed in a session without parasitics (ECO_STEP=route), because with them
+# loaded the router took all 47 GB of the machine. The slack after the ECO is
+# then measured on the written database (ECO_STEP=after).
 set step         $::env(ECO_STEP)
 set backend_dir  build/backend
 set report_dir   $backend_dir/reports
+
+# The repair is off unless ECO_REPAIR is 1. Its routing stopped twice on
+# DRT-1231 at a flop's scan-enable pin beside a new hold buffer (run
+# signoff-first), so the routed database goes to sign-off as it is until a
+# repair routes clean.
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
+if {$step eq "route" && (!$repair || [string trim [exec cat $backend_dir/eco_needed]] == 0)} {
+  exit
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
-set_thread_count [expr {$step eq "repair" ? $::env(DRT_THREADS) : $::env(BACKEND_THREADS)}]
+set_thread_count [expr {$step eq "route" ? $::env(DRT_THREADS) : $::env(BACKEND_THREADS)}]
 
 # ----------------------------------------------------------------------------
 # Libraries at SS and FF
@@ -27,7 +39,8 @@ foreach {corner code} {ss SS ff FF} {
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
 }
 
-read_db $backend_dir/6_1_fill.odb
+set databases {measure 6_1_fill.odb repair 6_1_fill.odb route 6_2_eco.odb after 6_final.odb}
+read_db $backend_dir/[dict get $databases $step]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* SDF*}
@@ -92,7 +105,7 @@ if {$step eq "measure"} {
   close $flag
   exit
 }
-set failing [string trim [exec cat $backend_dir/eco_needed]]
+set failing [expr {[string trim [exec cat $backend_dir/eco_needed]] && $repair}]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -114,8 +127,29 @@ proc net_pins {block} {
   return $pins
 }
 
-if {$failing} {
+proc write_views {} {
+  write_db $::backend_dir/6_final.odb
+  write_def $::backend_dir/6_final.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::backend_dir/6_final.v
+}
+
+if {$step eq "repair"} {
+  if {!$failing} {
+    if {$repair} {
+      puts "eco: no setup or hold violation at SS or FF, the database is kept as it is"
+    } else {
+      set record [open $report_dir/eco.txt a]
+      puts $record "Repair not run (ECO_REPAIR is not 1), the database is kept as it is"
+      close $record
+    }
+    write_views
+    exit
+  }
   remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   set before_pins [net_pins $block]
 
   # The resizer estimates the nets that it edits from global routes. Those
@@ -134,16 +168,29 @@ if {$failing} {
     puts "eco: hold repair stopped: $message"
   }
 
-  # Only new and resized cells move in legalisation
-  set fixed {}
+  # Old cells of unchanged master are locked, so that only new and resized
+  # cells move, and new cells keep a site from their neighbours, whose pin
+  # access the router does not recompute around them (DRT-1231)
+  set new_cells {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $masters [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend fixed $inst
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst $fixed {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
@@ -162,29 +209,34 @@ if {$failing} {
       incr rerouted
     }
   }
-  puts "eco: wires of $rerouted changed nets removed"
+  puts "eco: [llength $locked] old cells locked, wires of $rerouted changed nets removed"
 
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 42 \
-    -verbose 1
-
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
-} else {
-  puts "eco: no setup or hold violation at SS or FF, the database is kept as it is"
+  write_db $backend_dir/6_2_eco.odb
+  exit
 }
 
 # ----------------------------------------------------------------------------
-# Final views
+# Routing of the changed nets
 # ----------------------------------------------------------------------------
-write_db $backend_dir/6_final.odb
-write_def $backend_dir/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $backend_dir/6_final.v
+if {$step eq "route"} {
+  if {$failing} {
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -or_seed 42 \
+      -verbose 1
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    check_placement -verbose
+    write_views
+  }
+  exit
+}
 
+# ----------------------------------------------------------------------------
+# Slack after the ECO
+# ----------------------------------------------------------------------------
 if {$failing} {
   extract $backend_dir/eco_after.spef
   record_slacks "After the ECO, extracted" [slacks]

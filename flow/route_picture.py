@@ -5,7 +5,8 @@
 
 import pya
 
-# ASAP7 GDS numbers of the routing layers, lower metals fainter
+# ASAP7 GDS numbers of the routing and supply layers. Cell outlines are left
+# out, because at this size they would cover the wiring.
 metals = [
     ("M2", 20, "#4f81bd"),
     ("M3", 30, "#c0504d"),
@@ -28,14 +29,6 @@ for name, number, colour in metals:
     properties.frame_color = int(colour[1:], 16)
     properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
-
-# Cell and macro outlines
-boundary = pya.LayerPropertiesNode()
-boundary.source = "100/0@1"
-boundary.name = "boundary"
-boundary.frame_color = 0x000000
-boundary.dither_pattern = 1
-view.insert_layer(view.end_layers(), boundary)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

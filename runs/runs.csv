@@ -13,3 +13,4 @@ place-freeze,3ebb023b77c9,2,place,215.7,0.0,14.1,0.0989,,,125211,RTL of commit 5
 cts-freeze,3ebb023b77c9,2,cts,83.5,0.0,2.1,,,,,placement of place-freeze; flops 289.3 to 344.6 ps and SRAM pins 321.6 to 352.1 ps at SS (placement parasitics); 3173 hold buffers; global routing stopped during repair for the next tree
 clock-root,3ebb023b77c9,2,global_route,130.7,0.0,10.0,0,,,,single-load root buffer taken out and a BUFx24 at the clk pin; flops 290.3 to 337.7 ps after CTS repair; on global routes sinks 297.0 to 355.7 ps and port registers 308.2 to 335.5 ps; 3065 + 125 hold buffers; hold at FF
 route-freeze,3ebb023b77c9,2,detailed_route,,,,0,0,,,tree of clock-root; 10 threads; clean after 7 passes in 73.5 min at 43.8 GB peak; M2 145353 um of 1028664 um; slack in signoff-first
+signoff-first,3ebb023b77c9,2,signoff,109.3,0.0,-1.9,0,0,17619.1,127255,whole signoff run in func and shift: FAIL on structure (now allowed with reasons) slack (hold -1.9 ps at SS on scan_in[14]) and electrical (8 pins at 349 ps slew; scan_in[14] unbuffered); IR 1.94%; 109.0 mW; ECO repair stopped twice on DRT-1231 and is off

@@ -1,0 +1,23 @@
+name,figure,value
+gauley_sch,bench_cycles,19052
+gauley_sch,bench_mc_heads_per_slot,16
+gauley_sch,bench_mc_heads_per_slot_model,16
+gauley_sch,bench_rewrite_ready_low_pct_quiet,1.72
+gauley_sch,bench_rewrite_ready_low_pct_writes,3.08
+gauley_sch,bench_ring_live_max,253
+gauley_sch,bench_sched_latency_cycles,21
+gauley_sch,bench_starvation_wait_slots,4
+gauley_sch,bench_uc90_carried_pct,100.1
+gauley_sch,cell_area_um2,17619.1
+gauley_sch,core_area_um2,49380.7
+gauley_sch,die_area_um2,53374.5
+gauley_sch,excepted_endpoints,4
+gauley_sch,exceptions,6
+gauley_sch,hold_slack_ns,-0.001867
+gauley_sch,max_delays_ns,1.25
+gauley_sch,period_ns,1.25
+gauley_sch,power_mw,108.951
+gauley_sch,setup_slack_ns,0.109305
+gauley_sch,synth_cells,125211
+gauley_sch,timed_endpoints,76988
+gauley_sch,wire_length_um,1.02866e+06
