@@ -63,7 +63,10 @@ Every port in ``shift`` (10 ns)       in, out    4000
 
 The clock tree is built for an insertion delay of at most 350 ps to every flop
 and SRAM clock pin, 290 to 350 ps at the port registers, and at most 80 ps of
-skew, at SS.
+skew, at SS. In the routed layout of run signoff-first the mean arrival at the
+registers is 304.7 ps at SS, 239.6 ps at TT and 202.5 ps at FF, and the sinks
+span 282.8 to 332.7 ps at SS. The earliest port register is clocked at
+283.8 ps at SS, 6.2 ps before the 290 ps target, which is still open.
 
 5 Reset and start
 =================
