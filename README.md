@@ -14,8 +14,8 @@ Tcl stages.
 
 The picture is the routed block of run signoff-first (RTL of commit 5e5e57e,
 flow of the commit that added the run record signoff-first), drawn from its
-GDS by flow/route_picture.py: M2 blue, M3 red, M4 green, M5 purple, M6 orange, M7 cyan, the M8 and M9
-supply mesh grey. The white areas at the north and south edges are the SRAM
+GDS by flow/route_picture.py: M2 blue, M3 red, M4 green, M5 purple, M6
+orange, M7 cyan, the M8 and M9 supply mesh grey. The white areas at the north and south edges are the SRAM
 pairs. The placed picture by unit is runs/place-freeze.png.
 
 ## Targets and results
