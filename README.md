@@ -123,5 +123,5 @@ route-freeze and signoff-first). `make signoff` has not yet been run from a
 clean checkout.
 
 `.ci/run` installs what it needs and calls `make ci`. A run of `.ci/run` in a
-fresh clone of commit a908fd0, with an empty HOME and no build folder, passed
-in 36 minutes, most of it synthesis and timing-driven global placement.
+fresh clone of commit 3449b73, with an empty HOME and no build folder, passed
+in 40 minutes, most of it synthesis and timing-driven global placement.
