@@ -13,6 +13,9 @@ set report_dir   $backend_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
 
+set round      [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
+
 # ECO_REPAIR=0 keeps the routed database as it is
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 if {$step ne "measure"} {
@@ -55,7 +58,6 @@ if {$step eq "route"} {
   # move it. The nets of a round's violations lose their wires and are routed
   # again with the changed nets in the next round (ECO_ROUND), along their
   # guides from the repair step.
-  set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
   set release_file $backend_dir/eco_release.txt
   set released {}
   if {$round > 1 && [file exists $release_file]} {
@@ -115,12 +117,16 @@ if {$step eq "route"} {
     }
     lappend held $net
   }
-  set changed 0
+  set routed {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      incr changed
+      lappend routed [$net getName]
     }
   }
+  set changed [llength $routed]
+  set list [open $report_dir/eco_routed.txt w]
+  puts $list [join $routed \n]
+  close $list
   puts "eco: [llength $held] nets held with $boxes shapes, $changed nets to route"
 
   detailed_route \
@@ -152,7 +158,7 @@ if {$step eq "route"} {
     }
   }
   record "Routing of the changed nets, round $round: [llength $held] nets held, [llength $released] released, $changed left to the router, $violations router violations, [llength $unrouted] nets without wires"
-  if {$violations && ![llength $unrouted] && $round < 3} {
+  if {$violations && ![llength $unrouted] && $round < $last_round} {
     set names {}
     if {[file exists $release_file]} {
       set names [split [string trim [exec cat $release_file]] \n]
@@ -177,6 +183,133 @@ if {$step eq "route"} {
   check_placement -verbose
   write_views
   exit
+}
+
+# ----------------------------------------------------------------------------
+# Check of the routed nets against their neighbours
+# ----------------------------------------------------------------------------
+# The router does not judge corner spacing against the held special wires,
+# and in run signoff-closure it left two M2 corner-spacing misses to held
+# nets that its own report did not show. Once every wire is back, the
+# router's checker is run again in a fresh session over each routed net's
+# area. Its held neighbours in a miss are released into the next round.
+if {$step eq "check"} {
+  if {!$failing} {
+    exit
+  }
+  set_thread_count $::env(DRT_THREADS)
+  read_db $backend_dir/6_final.odb
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] * 1}]
+  set routed [split [string trim [exec cat $report_dir/eco_routed.txt]] \n]
+  set release_file $backend_dir/eco_release.txt
+
+  # Areas of the routed nets
+  set boxes {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $routed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box {}
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {![llength $box]} {
+          set box $edges
+        } else {
+          lassign $box x1 y1 x2 y2
+          set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
+                        [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
+        }
+      }
+    }
+    if {[llength $box]} {
+      lassign $box x1 y1 x2 y2
+      lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+  }
+
+  # Overlapping areas are merged, so that each is checked once
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box a1 b1 a2 b2
+      set joined 0
+      for {set index 0} {$index < [llength $result]} {incr index} {
+        lassign [lindex $result $index] x1 y1 x2 y2
+        if {$a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
+          lset result $index [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+
+  # A miss counts where one of its nets was routed in this round
+  set misses 0
+  set names {}
+  if {[file exists $release_file]} {
+    set names [split [string trim [exec cat $release_file]] \n]
+  }
+  set added {}
+  set index 0
+  foreach box $boxes {
+    set report $report_dir/eco_check_$index.rpt
+    drt::check_drc -box $box -output_file $report
+    if {![file exists $report]} {
+      error "eco check: the router's checker wrote no report for the area $box"
+    }
+    foreach {match type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} [exec cat $report]] {
+      set nets {}
+      foreach {net_match net_name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $net_name
+      }
+      set touched 0
+      foreach name $nets {
+        if {$name in $routed} {
+          set touched 1
+        }
+      }
+      if {!$touched} {
+        continue
+      }
+      incr misses
+      puts "eco check: $type between [join $nets {, }]"
+      foreach name $nets {
+        if {$name ni $routed && $name ni $names} {
+          lappend names $name
+          lappend added $name
+        }
+      }
+    }
+    incr index
+  }
+  record "Check of the routed nets, round $round: [llength $routed] nets in [llength $boxes] areas, $misses misses, [llength $added] held nets to release"
+  if {!$misses} {
+    exit
+  }
+  if {[llength $added] && $round < $last_round} {
+    set file [open $release_file w]
+    puts $file [join $names \n]
+    close $file
+    puts "eco check: $misses misses, [llength $names] nets to release in round [expr {$round + 1}]"
+    exit 3
+  }
+  error "ECO check found $misses misses at the routed nets after round $round"
 }
 
 # ----------------------------------------------------------------------------
