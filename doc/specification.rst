@@ -315,7 +315,9 @@ no ASAP7 scan flop has an asynchronous reset. Registers of the round loop that
 are loaded at each snapshot, and the synchronizer itself, have no reset. The
 matcher's count of cells won in the slot is the exception: it is also cleared
 in reset, because its snapshot clear, folded into its adder by synthesis, left
-it unknown in the four-state reset check (run xprop-trace). Entry and exit
+it unknown in the four-state reset check (run xprop-trace). The count is loaded
+in every cycle, with the clear ahead of the adder, because a hold branch let
+synthesis fold the clear into the hold mux again (run xprop-won-load). Entry and exit
 ranges, and what each port does around a reset, are given in section 8 of the
 interface document.
 

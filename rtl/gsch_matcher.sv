@@ -432,17 +432,12 @@ module gsch_matcher
   end
 
   // Cells won this slot
-  // The count is also cleared in reset. Cleared only at the snapshot, it
-  // synthesized to a clear folded into the adder (QN & ~QN), which a
-  // four-state simulation cannot resolve after power-up.
+  // The count is loaded in every cycle, so that the clear is a plain AND
+  // behind the adder. With a hold branch, synthesis folds the clear into the
+  // hold mux as QN & ~QN, which four-state simulation never resolves.
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_OM; k++) begin
-      if (snapshot | core_rst) begin
-        won[k] <= '0;
-      end
-      else if (fold_phase) begin
-        won[k] <= won[k] + {2'd0, queue_won[k]};
-      end
+      won[k] <= (snapshot | core_rst) ? 3'd0 : won[k] + {2'd0, fold_phase & queue_won[k]};
     end
   end
 
