@@ -23,3 +23,4 @@ place-closure,b7861b6,2,place,259.7,0.0,,,,15534.1,125805,clean clone; synthesis
 route-closure,b7861b6,2,detailed_route,154.1,0.0,33.1,0,0,,,global routing 29.55% with no overflow (hold +9.7 ps at FF); detailed routing clean after 8 passes in 71.6 min at 8 threads with jemalloc; peak 39331 MB
 eco-closure,b7861b6,2,eco,149.0,0.0,4.9,,,,,40 pins over the slew limit before the ECO and none after; 8 cells added; 16 changed nets routed in two rounds (one held-net short released); 1381 s and 9111 MB
 signoff-closure,b7861b6,2,signoff,149.0,0.0,4.9,0,2,17811.1,128654,whole signoff run in func and shift: FAIL on routing only (2 M2 corner-spacing violations from the ECO routing); 28 checks pass incl. slack electrical clocks frozen drc lvs ir; own checks: clock_tree (360.4 ps) and xprop fail
+xprop-won-load,f1c53b0,2,synth,,,,,,,125297,four-state reset check on the synthesized netlist: b7861b6 FAIL (desc_ready X 283 of 300 cycles; won clear folded into the hold mux as QN & ~QN); won loaded every cycle PASS; bench 15/15 and coverage pass
