@@ -506,10 +506,13 @@ controller.
 RTL freeze was declared at commit af2f783. The RTL, MC_WINDOW, the outline and
 the pin order are fixed from that commit, and the flow takes the frozen core
 as a setting. A later change to the RTL needs a reason from a report, a review
-or a failing test, written in its commit. One change followed, for the
-four-state reset check (run xprop-netlist): the slot sequencer and the AHB
-response registers reach a known state from unknown power-up contents. The
-frozen figures are given below.
+or a failing test, written in its commit. Three changes followed, each for the
+four-state reset check. In the first (run xprop-netlist), the slot sequencer
+and the AHB response registers reach a known state from unknown power-up
+contents. In the second (commit b7861b6, run xprop-trace), the matcher's count
+of cells won is also cleared in reset. In the third (commit f1c53b0, run
+xprop-won-load), that count is loaded in every cycle, so that synthesis keeps
+its clear apart from the hold mux. The frozen figures are given below.
 
 ==============================  ==========================================
 Item                            Frozen value
