@@ -281,6 +281,149 @@ estimate_parasitics -placement
 report_latencies "with the port driver" $port_registers
 
 # ----------------------------------------------------------------------------
+# Tree legalized
+# ----------------------------------------------------------------------------
+# The tree builder's buffers overlap other cells until they are legalized.
+# Legalizing moved the buffers, gates and flops of the tree far enough to put
+# the gated registers of u_im[3] 17 ps later (349.3 to 366.3 ps at SS, run
+# tree-gates), so the tree is legalized before it is adjusted below, and the
+# adjustments are judged on the legalized tree.
+detailed_placement
+estimate_parasitics -placement
+report_latencies "tree legalized" $port_registers
+
+# ----------------------------------------------------------------------------
+# Delay buffers ahead of the clock gates
+# ----------------------------------------------------------------------------
+# The tree builder's latency balancing puts delay buffers (delaybuf_*) into
+# the tree of the clock gates, to meet the register tree as it stood before
+# its root stage was taken out above. On the legalized tree of run
+# signoff-closure the gated registers then came up to 49 ps after the latest
+# ungated sink (366.3 against 317.6 ps, 360.4 ps extracted against the 350 ps
+# limit). A delay buffer is taken out, from the root down, where the sinks
+# behind it end more than 5 ps after every ungated sink, and their earliest
+# stays no more than 10 ps below the earliest ungated one without its delay.
+# Port registers that come too early then get branches below.
+proc sinks_behind {net} {
+  set names {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } else {
+        lappend names [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $names
+}
+
+proc pin_latency {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk ss]}]
+}
+
+set gated {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    foreach name [sinks_behind [[$inst findITerm GCLK] getNet]] {
+      dict set gated $name 1
+    }
+  }
+}
+
+# Depth of each delay buffer below the root, counted in delay buffers
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set depth 0
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set upstream [$driver getInst]
+    if {[string match delaybuf_* [$upstream getName]]} {
+      incr depth
+    }
+    set input [$upstream findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  lappend delay_buffers [list $depth [$inst getName]]
+}
+
+set removed 0
+set current 0
+foreach entry [lsort -integer -index 0 $delay_buffers] {
+  set name [lindex $entry 1]
+  set inst [$block findInst $name]
+  if {!$current} {
+    estimate_parasitics -placement
+    lassign [latencies $port_registers] all ports
+    set ungated {}
+    dict for {sink latency} $all {
+      if {![dict exists $gated $sink]} {
+        lappend ungated $latency
+      }
+    }
+    set ungated_earliest [tcl::mathfunc::min {*}$ungated]
+    set ungated_latest   [tcl::mathfunc::max {*}$ungated]
+    puts [format "cts: %d gated and %d ungated sinks, ungated %.1f to %.1f ps" [dict size $gated] [llength $ungated] \
+      $ungated_earliest $ungated_latest]
+    set current 1
+  }
+  set values {}
+  foreach sink [sinks_behind [[$inst findITerm Y] getNet]] {
+    if {[dict exists $all $sink]} {
+      lappend values [dict get $all $sink]
+    }
+  }
+  if {![llength $values]} {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest   [tcl::mathfunc::max {*}$values]
+  set delay [expr {[pin_latency $name/Y] - [pin_latency $name/A]}]
+  if {$latest <= $ungated_latest + 5.0 || $earliest - $delay < $ungated_earliest - 10.0} {
+    puts [format "cts: delay buffer %s kept, %d sinks at %.1f to %.1f ps, %.1f ps stage" $name [llength $values] \
+      $earliest $latest $delay]
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts [format "cts: delay buffer %s taken out, %d sinks at %.1f to %.1f ps, %.1f ps stage" $name [llength $values] \
+    $earliest $latest $delay]
+  incr removed
+  set current 0
+}
+estimate_parasitics -placement
+report_latencies "$removed delay buffers taken out" $port_registers
+
+# ----------------------------------------------------------------------------
 # Port register branches
 # ----------------------------------------------------------------------------
 # Port registers must see 290 to 350 ps at SS. Port registers of a leaf that
@@ -327,15 +470,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock cells legalized and held
+# Clock cells held
 # ----------------------------------------------------------------------------
-# The tree builder's buffers overlap other cells until they are legalized,
-# and the repair below moves cells again. Left free, the buffers, gates and
-# flops of the clock tree drifted far enough in that legalization to put the
-# gated registers of u_im[3] 17 ps later (349.3 to 366.3 ps at SS, run
-# tree-gates). The tree is legalized here, and every cell on a clock net is
-# held in place while repair's cells are legalized around it.
-detailed_placement
+# The branch buffers are legalized with the rest of the tree held, and every
+# cell on a clock net is held in place while repair's cells are legalized
+# around it.
 
 # Cells on clock nets, traced from clk through buffers and gates
 set pending [list [[$block findBTerm clk] getNet]]
@@ -364,8 +503,17 @@ while {[llength $pending]} {
     }
   }
 }
+foreach inst [dict values $clock_cells] {
+  if {![string match clkbuf_port_reg_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach inst [dict values $clock_cells] {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
-report_latencies "tree legalized, [dict size $clock_cells] cells on clock nets" $port_registers
+report_latencies "branch buffers legalized, [dict size $clock_cells] cells on clock nets" $port_registers
 
 write_db $backend_dir/4_1_tree.odb
 
