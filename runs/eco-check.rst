@@ -56,16 +56,16 @@ nets, and 94 nets were left to the router in the last round.
 The sign-off of the same database is compared with run signoff-closure in the
 following table.
 
-==============================  ==================  ==================
-Result                          signoff-closure     eco-check
-==============================  ==================  ==================
-Routing                         2 violations        none
-Setup slack, SS/TT/FF           +149.0/+320.2/+402.7 ps  same
-Hold slack, SS/TT/FF            +29.0/+15.1/+4.9 ps      same
-Electrical (slew, cap)          pass                pass
-Checks passed                   28                  28
-Verdict                         FAIL (routing)      FAIL (stale row)
-==============================  ==================  ==================
+==============================  ========================  ========================
+Result                          signoff-closure           eco-check
+==============================  ========================  ========================
+Routing                         2 violations              none
+Setup slack, SS/TT/FF           +149.0/+320.2/+402.7 ps   +149.0/+320.2/+402.7 ps
+Hold slack, SS/TT/FF            +29.0/+15.1/+4.9 ps       +29.0/+15.1/+4.9 ps
+Electrical (slew, cap)          pass                      pass
+Checks passed                   28                        28
+Verdict                         FAIL (routing)            FAIL (stale pending row)
+==============================  ========================  ========================
 
 The only item that failed in run eco-check was the pending row of the two
 corner-spacing violations, which no longer matched anything. The row is
