@@ -25,3 +25,4 @@ eco-closure,b7861b6,2,eco,149.0,0.0,4.9,,,,,40 pins over the slew limit before t
 signoff-closure,b7861b6,2,signoff,149.0,0.0,4.9,0,2,17811.1,128654,whole signoff run in func and shift: FAIL on routing only (2 M2 corner-spacing violations from the ECO routing); 28 checks pass incl. slack electrical clocks frozen drc lvs ir; own checks: clock_tree (360.4 ps) and xprop fail
 xprop-won-load,f1c53b0,2,synth,,,,,,,125297,four-state reset check on the synthesized netlist: b7861b6 FAIL (desc_ready X 283 of 300 cycles; won clear folded into the hold mux as QN & ~QN); won loaded every cycle PASS; bench 15/15 and coverage pass
 eco-check,b7861b6,2,signoff,149.0,0.0,4.9,0,0,17811.1,128654,ECO routing checked by the router checker after each round (commit 000a774): round 2 found the 2 M2 corner-spacing misses and released 2 held nets; round 3 clean; eco 1923 s at 15.8 GB; signoff routing clean (failed only on the stale pending row); 28 checks pass
+tree-delay,f1c53b0,2,cts,175.8,0.0,5.7,,,,,clock tree legalized before adjustment; 4 of 13 latency-balancing delay buffers ahead of the gates taken out; flops 291.4-342.5 ps at SS (was 287.7-366.3) and skew 51.1 ps; 3260 hold buffers (placement estimates)
