@@ -71,5 +71,6 @@ Hold at FF after repair                +8.1 ps             +5.7 ps
 =====================================  ==================  ==================
 
 The route-closure column is from the clock tree stage of that run (its
-branch passes ran before the tree was legalized). The extracted figures of
+branch passes ran before the tree was legalized), except its latest ungated
+sink, which the new stage measured on that run's placed database. The extracted figures of
 the final layout are judged by the own clock tree check after routing.
