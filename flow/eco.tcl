@@ -205,7 +205,16 @@ if {$step eq "check"} {
   set release_file $backend_dir/eco_release.txt
 
   # Areas of the routed nets
-  set boxes {}
+  # The checker's memory follows the area that it is given: the whole die
+  # took over 48 GB, when a rerouted scan_en net spanned it. The die is cut
+  # into tiles of 40 um, and every tile that a routed wire comes within
+  # 1 um of is checked with 2 um around it. A marker counts only within 1 um
+  # of its tile, because the checker marks the cut ends of wires at the edge
+  # of its area.
+  set dbu   [$block getDbUnitsPerMicron]
+  set tile  [expr {40 * $dbu}]
+  set die   [$block getDieArea]
+  set tiles {}
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -214,52 +223,33 @@ if {$step eq "check"} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
-    set box {}
     $path_iterator begin [$net getWire]
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {![llength $box]} {
-          set box $edges
-        } else {
-          lassign $box x1 y1 x2 y2
-          set box [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
-                        [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
+        for {set column [expr {([$shape xMin] - $margin) / $tile}]} {$column <= ([$shape xMax] + $margin) / $tile} {incr column} {
+          for {set row [expr {([$shape yMin] - $margin) / $tile}]} {$row <= ([$shape yMax] + $margin) / $tile} {incr row} {
+            dict set tiles "$column $row" 1
+          }
         }
       }
     }
-    if {[llength $box]} {
-      lassign $box x1 y1 x2 y2
-      lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-    }
+  }
+  set boxes {}
+  foreach key [lsort -dictionary [dict keys $tiles]] {
+    lassign $key column row
+    set x1 [expr {max($column * $tile, [$die xMin])}]
+    set y1 [expr {max($row * $tile, [$die yMin])}]
+    set x2 [expr {min(($column + 1) * $tile, [$die xMax])}]
+    set y2 [expr {min(($row + 1) * $tile, [$die yMax])}]
+    lappend boxes [list $x1 $y1 $x2 $y2]
   }
 
-  # Overlapping areas are merged, so that each is checked once
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach box $boxes {
-      lassign $box a1 b1 a2 b2
-      set joined 0
-      for {set index 0} {$index < [llength $result]} {incr index} {
-        lassign [lindex $result $index] x1 y1 x2 y2
-        if {$a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
-          lset result $index [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend result $box
-      }
-    }
-    set boxes $result
-  }
-
-  # A miss counts where one of its nets was routed in this round
+  # A miss counts where it lies between a net routed in this round and a
+  # held one. The router's own report covers the routed nets among
+  # themselves, and the checker also marks spacing on the main routing that
+  # the sign-off accepts (five markers on one untouched net of run
+  # eco-check).
   set misses 0
   set names {}
   if {[file exists $release_file]} {
@@ -267,24 +257,44 @@ if {$step eq "check"} {
   }
   set added {}
   set index 0
+  set seen {}
   foreach box $boxes {
+    lassign $box x1 y1 x2 y2
     set report $report_dir/eco_check_$index.rpt
-    drt::check_drc -box $box -output_file $report
+    file delete -force $report
+    drt::check_drc -box [list [expr {$x1 - 2 * $margin}] [expr {$y1 - 2 * $margin}] \
+                              [expr {$x2 + 2 * $margin}] [expr {$y2 + 2 * $margin}]] -output_file $report
     if {![file exists $report]} {
       error "eco check: the router's checker wrote no report for the area $box"
     }
-    foreach {match type sources} [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)$} [exec cat $report]] {
+    set text [exec cat $report]
+    set markers [regexp -all -inline -line {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    if {[llength $markers] / 7 != [regexp -all -line {^violation type:} $text]} {
+      error "eco check: $report holds markers that could not be read"
+    }
+    foreach {match type sources left bottom right top} $markers {
+      if {$left * $dbu < $x1 - $margin || $right * $dbu > $x2 + $margin ||
+          $bottom * $dbu < $y1 - $margin || $top * $dbu > $y2 + $margin} {
+        continue
+      }
+      if {[dict exists $seen $match]} {
+        continue
+      }
+      dict set seen $match 1
       set nets {}
       foreach {net_match net_name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend nets $net_name
       }
       set touched 0
-      foreach name $nets {
+      set held 0
+      foreach name [lsort -unique $nets] {
         if {$name in $routed} {
           set touched 1
+        } else {
+          set held 1
         }
       }
-      if {!$touched} {
+      if {!$touched || !$held} {
         continue
       }
       incr misses
