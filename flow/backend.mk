@@ -86,14 +86,17 @@ finish: route
 # beside other jobs. Only the router session preloads jemalloc. A routing
 # round whose router report or whose check of the routed nets (ECO_STEP
 # check, a session of its own) ends with misses exits with 3, and the next
-# round routes their nets again too, up to ECO_ROUNDS rounds. Each step
-# records its time and peak memory in logs/.
+# round routes their nets again too, up to ECO_ROUNDS rounds. A second pass
+# (ECO_PASSES) starts from the first pass's result where its extracted hold
+# is still under the target. Each step records its time and peak memory in
+# logs/.
 ECO_THREADS       ?= 6
 ECO_ROUNDS        ?= 4
+ECO_PASSES        ?= 2
 
 eco: finish
 	@test -f $(JEMALLOC) || { echo "eco: $(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
-	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),for step in measure repair route after; do preload=; rounds=1; if [ $$step = route ]; then preload=$(ROUTER_ENV); rounds="$$(seq 1 $(ECO_ROUNDS))"; fi; for round in $$rounds; do env $$preload BACKEND_DIR=$(BACKEND_DIR) ECO_STEP=$$step ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) DRT_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(BACKEND_THREADS) /usr/bin/time -o $(BACKEND_DIR)/logs/eco_$${step}_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; if [ $$step = route ] && [ $$status -eq 0 ]; then env BACKEND_DIR=$(BACKEND_DIR) ECO_STEP=check ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) DRT_THREADS=$(ECO_THREADS) /usr/bin/time -o $(BACKEND_DIR)/logs/eco_check_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; fi; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; done)
+	$(call backend_stage,eco,$(BACKEND_DIR)/6_final.odb,$(BACKEND_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_SDC_FILES),for pass in $$(seq 1 $(ECO_PASSES)); do steps="repair route after"; if [ $$pass -eq 1 ]; then steps="measure $$steps"; elif [ "$$(cat $(BACKEND_DIR)/eco_needed)" != 1 ]; then break; fi; for step in $$steps; do preload=; rounds=1; if [ $$step = route ]; then preload=$(ROUTER_ENV); rounds="$$(seq 1 $(ECO_ROUNDS))"; fi; for round in $$rounds; do env $$preload BACKEND_DIR=$(BACKEND_DIR) ECO_PASS=$$pass ECO_STEP=$$step ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) DRT_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(BACKEND_THREADS) /usr/bin/time -o $(BACKEND_DIR)/logs/eco_$${pass}_$${step}_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; if [ $$step = route ] && [ $$status -eq 0 ]; then env BACKEND_DIR=$(BACKEND_DIR) ECO_PASS=$$pass ECO_STEP=check ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) DRT_THREADS=$(ECO_THREADS) /usr/bin/time -o $(BACKEND_DIR)/logs/eco_$${pass}_check_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; fi; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; done; done)
 
 # ----------------------------------------------------------------------------
 # GDS

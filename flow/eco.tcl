@@ -14,6 +14,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $report_dir
 
 set round      [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set pass       [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+
+# Hold slack that the second pass restores on extracted parasitics, in ps
+set hold_target 5.0
 set last_round [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 
 # ECO_REPAIR=0 keeps the routed database as it is
@@ -339,6 +343,9 @@ foreach {corner code} {ss SS ff FF} {
 }
 
 set databases {measure 6_1_fill.odb repair 6_1_fill.odb after 6_final.odb}
+if {$pass > 1} {
+  dict set databases repair 6_final.odb
+}
 read_db $backend_dir/[dict get $databases $step]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -457,7 +464,7 @@ if {$step eq "repair"} {
   set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set core [$block getCoreArea]
   set port_nets {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [expr {$pass == 1 ? [$block getBTerms] : {}}] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
@@ -503,7 +510,7 @@ if {$step eq "repair"} {
   global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $backend_dir/eco_before.spef
+    read_spef -corner $corner $backend_dir/[expr {$pass == 1 ? "eco_before.spef" : "eco_after.spef"}]
   }
   global_route -start_incremental
 
@@ -514,13 +521,54 @@ if {$step eq "repair"} {
 
   # The margins cover a rerouted net, whose extracted slew read up to 9% above
   # its global-route estimate in run signoff-first.
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
-    record "Hold repair stopped: $message"
+  if {$pass == 1} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+      record "Hold repair stopped: $message"
+    }
   }
-  record_slacks "After the repair, estimated on the changed nets" [slacks]
-  record_limits "After the repair, estimated on the changed nets"
+
+  # Hold at the endpoints left short after extraction
+  # The first pass's hold repair aims at estimates of the nets that it
+  # changes. The scan input of chain 12 read +5.3 ps at FF there, -1.2 ps
+  # once extracted and -2.8 ps in the sign-off (run signoff-release). An
+  # endpoint under the hold target on extracted parasitics gets a delay cell
+  # at its pin where its setup slack allows one.
+  if {$pass > 1} {
+    # The endpoints are listed before the first insertion, which leaves the
+    # timer's paths stale (an assertion stopped the session otherwise)
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        record "Hold at [get_full_name $pin] left as it is, an output port"
+        continue
+      }
+      lappend short [list [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    set inserted 0
+    foreach entry $short {
+      lassign $entry name hold setup
+      if {![string is double -strict $setup] || $setup < 60.0} {
+        record "Hold at $name ($hold ps) left as it is, setup slack $setup ps"
+        continue
+      }
+      set pin  [get_pins $name]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set box  [$inst getBBox]
+      set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}]
+      set y [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      record [format "Hold at %s (%.1f ps, setup %.1f ps): HB1xp67 inserted" $name $hold $setup]
+      incr inserted
+    }
+  }
+  record_slacks "Pass $pass, after the repair, estimated on the changed nets" [slacks]
+  record_limits "Pass $pass, after the repair, estimated on the changed nets"
   foreach net $port_nets {
     $net setDoNotTouch 0
   }
@@ -566,7 +614,7 @@ if {$step eq "repair"} {
   set list [open $report_dir/eco_nets.txt w]
   puts $list [join $rerouted \n]
   close $list
-  record "Repair: $added cells added, $resized resized, [llength $rerouted] nets to route again"
+  record "Pass $pass, repair: $added cells added, $resized resized, [llength $rerouted] nets to route again"
   file delete -force $backend_dir/eco_release.txt
 
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
@@ -579,7 +627,20 @@ if {$step eq "repair"} {
 # ----------------------------------------------------------------------------
 if {$failing} {
   extract $backend_dir/eco_after.spef
-  record_slacks "After the ECO, extracted" [slacks]
-  record_limits "After the ECO, extracted"
+  set after [slacks]
+  record_slacks "Pass $pass, after the ECO, extracted" $after
+  record_limits "Pass $pass, after the ECO, extracted"
+
+  # A further pass follows where setup, slew or capacitance misses, or hold
+  # stays under its target
+  set short [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  dict for {corner values} $after {
+    if {[dict get $values max] < 0 || [dict get $values min] < $hold_target} {
+      set short 1
+    }
+  }
+  set flag [open $backend_dir/eco_needed w]
+  puts $flag $short
+  close $flag
 }
 puts [exec cat $report_dir/eco.txt]
