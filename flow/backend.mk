@@ -101,6 +101,9 @@ eco: finish
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
+# Sub-makes are called as plain make, not $(MAKE). GNU make runs a line that
+# names $(MAKE) even under -n, and a 'make -n gds' then wrote the stage's
+# stamp over a GDS that it had not streamed.
 # The technology file lists its LEFs relative to the DEF's folder, so it is
 # written next to the DEF. Otherwise KLayout drops the vias with a warning.
 GDS_LEFS := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -112,7 +115,7 @@ GDS_CELLS := $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
              $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 gds: eco
-	$(call backend_stage,gds,$(BACKEND_DIR)/6_final.gds,$(BACKEND_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS),$(MAKE) --no-print-directory -f flow/backend.mk stream-gds)
+	$(call backend_stage,gds,$(BACKEND_DIR)/6_final.gds,$(BACKEND_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS),make --no-print-directory -f flow/backend.mk stream-gds)
 
 .PHONY: stream-gds
 stream-gds:
@@ -162,5 +165,5 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds route-picture
 	@status=0; \
 	signoff run signoff/gauley_sch.toml --out build/signoff/gauley_sch $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	make --no-print-directory own-checks || status=1; \
 	exit $$status

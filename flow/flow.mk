@@ -29,7 +29,7 @@ SETTINGS     = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_RO
 # command line. DFFHQx4 has no scan twin.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS := make --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
         NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
         $(if $(MC_WINDOW),MC_WINDOW=$(MC_WINDOW))
@@ -88,7 +88,7 @@ place-timing: place
 .PHONY: flow-ci check-floorplan
 flow-ci: global-place
 	CI_DB=$(FLOW_DIR)/3_1_gpl.odb $(OPENROAD) flow/ci_checks.tcl
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/3_1_gpl.odb
+	make --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/3_1_gpl.odb
 
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 check-floorplan:
