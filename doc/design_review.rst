@@ -257,9 +257,12 @@ the rebuild that followed are listed below, with the fix at their cause.
      - ``desc_ready`` was unknown from the 17th cycle after reset in the
        four-state netlist simulation (run xprop-trace).
      - Medium
-     - The matcher's won count is also cleared in reset.
+     - The matcher's won count is cleared in reset and loaded in every
+       cycle, so that synthesis keeps the clear apart from the hold mux (run
+       xprop-won-load).
      - Own four-state check; testbench, mutants and coverage
-     - Open: still unknown on the final netlist (run signoff-closure)
+     - Closed: no control output unknown on the final netlist (run
+       signoff-release)
    * - C5
      - ``set_load`` reached the supply ports, and OpenSTA crashed when the
        constraints were read a second time in one session.
@@ -282,7 +285,7 @@ the rebuild that followed are listed below, with the fix at their cause.
      - Medium
      - The router runs with jemalloc at 8 threads (run route-memory).
      - Routing stage record
-     - Open: 39,331 MB at 8 threads (run route-closure)
+     - Open: 39,131 MB at 8 threads (run signoff-release)
    * - C8
      - Pins were placed afresh on every floorplan run, so nothing held the
        frozen pin order.
@@ -297,7 +300,18 @@ the rebuild that followed are listed below, with the fix at their cause.
        levels, and legalizing the tree moved them 17 ps later (run
        tree-gates).
      - Medium
-     - Gates are sized to ICGx4, and the tree is legalized once and held
-       during repair. The rise in legalization is not yet removed.
+     - Gates are sized to ICGx4, and the tree is legalized before it is
+       adjusted. The delay buffers of the gate tree that make the gated
+       branches last are taken out (run tree-delay).
      - Own clock tree check
-     - Open: flops to 366.3 ps on placement estimates (run tree-gates)
+     - Closed: latest sink 345.3 ps at SS, extracted (run signoff-release)
+   * - C10
+     - The ECO's routing left two M2 corner-spacing violations to held nets,
+       which its router does not judge against held special wiring (run
+       signoff-closure).
+     - Medium
+     - After each routing round the router's checker runs over the routed
+       nets' tiles, and held nets in a miss are released into the next
+       round (run eco-check).
+     - Sign-off routing
+     - Closed: sign-off routing clean (runs eco-check and signoff-release)

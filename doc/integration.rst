@@ -17,8 +17,8 @@ freeze (Gauley-SCH specification, section 13). The ports, streams and
 registers are specified in the Gauley-SCH interface document, and the design
 behind them in the Gauley-SCH specification.
 
-The block is not yet signed off. Every measured figure is given in section 10,
-which is generated from the reports of one run and names it.
+The block is signed off (run signoff-release). Every measured figure is given
+in section 10, which is generated from the reports of one run and names it.
 
 2 Views
 =======

@@ -15,9 +15,12 @@ Release 1.0 holds the block from its RTL to the views that the chip team
 integrates. The layout and its figures are those of the run named in the
 Gauley-SCH integration notes, section 10.
 
-The block is not signed off. The last whole sign-off run did not pass, and
-its verdict and failed items are given in the Gauley-SCH integration notes,
-section 10.1. What is still open is listed in section 5.
+The layout of this release is that of run signoff-release: the RTL of commit
+f1c53b0 rebuilt from synthesis in a clean clone, with the flow of commit
+078043c. Its whole sign-off run ended in SIGNOFF PASS, and its release run
+(``--release``) is given in the Gauley-SCH integration notes, section 10.1,
+and in the run record signoff-release. What is still open is listed in
+section 5.
 
 2 Contents
 ==========
@@ -86,14 +89,15 @@ extraction rules, no antenna rules, the Liberty models and the clock-gate arc)
 are given in the Gauley-SCH integration notes, section 9. The release has
 these limits besides.
 
-* The layout of this release has no ECO repair. The scripted hold repair
-  stopped twice in routing on an untouched flop's scan-enable pin (DRT-1231),
-  so the routed database went to sign-off as it was (run record
-  signoff-first).
+* The ECO stage of the release layout ran in two invocations: its first pass
+  under ``make``, and its second pass by the recipe's commands on the first
+  pass's database, after which the stage's stamp was set to the committed
+  inputs (run record signoff-release).
 * The four-state reset check runs on the netlist only, because Icarus does not
   compile the RTL.
-* ``make signoff`` has not yet been run from a clean checkout. The layout of
-  this release was built stage by stage with the committed scripts.
+* The stages of the release layout ran from a clean checkout with an empty
+  build folder, under several ``make`` invocations as their commits landed
+  (run record signoff-release), not in one ``make signoff``.
 * A ``set_load`` that is read after the parasitics is timed wrongly until the
   SPEF is read again. The hand-off scripts read it again, and a chip session
   that reads the block's constraints after its SPEF must do the same.
@@ -102,34 +106,16 @@ these limits besides.
 ============
 
 Every miss that is still open stands in ``signoff/pending``, one row each. The
-rows are given below as they stand. A key with a colon is a sign-off item, and
-one without is a check of the project's own.
+rows are given below as they stand. A key without a colon is a check or
+target of the project's own.
 
-==============================================  ===================================================
-Key                                             Open item
-==============================================  ===================================================
-``xprop``                                       In the four-state netlist simulation
-                                                ``desc_ready`` is unknown for 283 of 300 cycles
-                                                after reset (run signoff-closure). The matcher's
-                                                won count, the source traced on the older netlist
-                                                (run xprop-trace), now has a reset, so another
-                                                source remains, not yet traced.
-``clock_tree``                                  The gated registers behind the write-data clock
-                                                gate of ``u_im[3].u_enqueue`` are clocked at
-                                                360.4 ps at SS, over 350 ps. Port registers and
-                                                skew meet their limits (run signoff-closure,
-                                                run record tree-gates).
-``router_memory``                               Detailed routing peaks at 39,331 MB, over about
-                                                36 GB (runs route-memory and route-closure).
-``gauley_sch:routing:rules/Corner_Spacing/M2``  Two M2 corner-spacing violations between an
-                                                ECO-routed net and two held nets in
-                                                ``u_im[3].u_enqueue`` (run signoff-closure).
-==============================================  ===================================================
-
-The structure check is also listed as failed in section 10.1 of the
-integration notes. It failed on the reserved and unused interface bits, which
-the sign-off configuration now lists with their reasons, and a run of that
-check alone on the same layout then passed (run record signoff-first).
+==============================  ===================================================
+Key                             Open item
+==============================  ===================================================
+``router_memory``               Detailed routing peaks at 39,131 MB (run
+                                signoff-release), over about 36 GB, after three
+                                attempts (runs route-memory and route-closure).
+==============================  ===================================================
 
 6 Rebuilding
 ============

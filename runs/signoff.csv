@@ -8,16 +8,16 @@ gauley_sch,bench_ring_live_max,253
 gauley_sch,bench_sched_latency_cycles,21
 gauley_sch,bench_starvation_wait_slots,4
 gauley_sch,bench_uc90_carried_pct,100.1
-gauley_sch,cell_area_um2,17811.1
+gauley_sch,cell_area_um2,17751.7
 gauley_sch,core_area_um2,49380.7
 gauley_sch,die_area_um2,53374.5
 gauley_sch,excepted_endpoints,4
 gauley_sch,exceptions,6
-gauley_sch,hold_slack_ns,0.00491
+gauley_sch,hold_slack_ns,0.004439
 gauley_sch,max_delays_ns,1.25
 gauley_sch,period_ns,1.25
-gauley_sch,power_mw,109.373
-gauley_sch,setup_slack_ns,0.149011
-gauley_sch,synth_cells,125805
+gauley_sch,power_mw,109.228
+gauley_sch,setup_slack_ns,0.143037
+gauley_sch,synth_cells,125297
 gauley_sch,timed_endpoints,76988
-gauley_sch,wire_length_um,1.03832e+06
+gauley_sch,wire_length_um,1.03067e+06

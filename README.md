@@ -10,90 +10,86 @@ It is one flat ASAP7 block, `gauley_sch`, with 16 SRAM macros, taken from
 SystemVerilog to GDS with OpenROAD-flow-scripts synthesis and the project's own
 Tcl stages.
 
-![Routed layout, run signoff-closure](runs/signoff-closure.png)
+![Routed layout, run signoff-release](runs/signoff-release.png)
 
-The picture is the routed block of run signoff-closure, drawn by
+The picture is the routed block of run signoff-release, drawn by
 flow/route_picture.py: track use of M2 to M5, the clock tree, M6 and M7 over
 the supply straps, and a window of the real geometry. The placement by unit is
-runs/place-closure.png and the global-routing congestion map
-runs/route-closure-congestion.png.
+runs/place-release.png and the global-routing congestion map
+runs/route-release-congestion.png.
+
+## Release 1.0
+
+Release 1.0 is the layout of run signoff-release: the RTL of commit f1c53b0
+at MC_WINDOW = 2, rebuilt from synthesis in a clean clone with an empty build
+folder, with the flow of commit 078043c. A whole `signoff run` in `func` and
+`shift` on it ended in **SIGNOFF PASS** (29 checks passed, 5 with nothing to
+judge), with the `[frozen]` section in and `signoff/pending` holding only the
+router-memory target of the project's own. The figures below are from that
+run; `runs/signoff.csv` holds all of them and runs/signoff-release.rst records
+the run. The release notes are doc/release.rst.
 
 ## Targets and results
 
-The table gives each target of the specification against the closing run,
-signoff-closure: the block rebuilt from synthesis in a clean clone with an
-empty build folder, on the RTL of commit b7861b6 at MC_WINDOW = 2, and a
-whole `make signoff` at commit 7cd8444 that found every earlier stage current
-by content (the stages ran as their commits landed; runs/route-closure.rst
-lists them). Runs are recorded in `runs/`, `runs/runs.csv` is their table and
-`runs/signoff.csv` holds the figures of this sign-off run.
+The table gives each target of the specification against run
+signoff-release. Runs are recorded in `runs/`, and `runs/runs.csv` is their
+table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +149.0 ps at SS, +320.2 ps at TT, +402.7 ps at FF, TNS 0 (sign-off, extracted) | signoff-closure |
-| Hold | met at SS and FF | +29.0 ps at SS, +15.1 ps at TT, +4.9 ps at FF | signoff-closure |
-| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 45.0 ps at SS (limit 62.5) | signoff-closure |
+| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.0 ps at SS, +324.3 ps at TT, +385.3 ps at FF, TNS 0 (sign-off, extracted) | signoff-release |
+| Hold | met at SS and FF | +13.6 ps at SS, +11.6 ps at TT, +4.4 ps at FF | signoff-release |
+| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 38.9 ps at SS (limit 62.5) | signoff-release |
 | Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried, backlog bounded | bench `workload` |
 | Schedule latency | at most 22 cycles | 21 cycles | bench `workload` |
-| Cells | 125,000 planned (first estimate 50,000) | 125,805 after synthesis at MC_WINDOW = 2, 128,654 routed | route-closure, signoff-closure |
-| SLVT share | at most 35% of cells | 16.6% of the routed cells | signoff-closure |
-| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.52%; die 280.80 x 190.08 um, pins and pin order equal to the frozen floorplan (sign-off frozen passes) | signoff-closure |
-| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | signoff-closure |
-| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | port registers 296.5 to 349.7 ps (mean 326.5), skew 78.1 ps; **latest sink 360.4 ps**, the gated registers of u_im[3] (extracted, SS) | signoff-closure |
-| Hold buffers | under 10% of cell area | 1.98% (352.9 of 17,811.1 um2, 3,458 cells) | signoff-closure |
-| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.4 mW (workload at TT) | signoff-closure |
-| Routing | no violation | 0 router violations; sign-off routing finds no open or short but **2 M2 corner-spacing violations** left by the ECO, DRC deck clean on the windows it ran | route-closure, signoff-closure |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 | signoff-closure |
-| Coverage | 90% of lines and branches | 100% lines, 98.3% branches | signoff-closure |
-| Four-state reset | no control output unknown after reset | **desc_ready unknown for 283 of 300 cycles** on the final netlist | signoff-closure |
-| Router memory | about 36 GB at most | **39,331 MB** at 8 threads | route-closure |
+| Cells | 125,000 planned (first estimate 50,000) | 125,297 after synthesis at MC_WINDOW = 2, 128,014 placed | signoff-release |
+| SLVT share | at most 35% of cells | 18.2% of the routed cells | signoff-release |
+| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.42%; die 280.80 x 190.08 um, pins and pin order equal to the frozen floorplan (sign-off frozen passes) | signoff-release |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | signoff-release |
+| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | all sinks 285.1 to 345.3 ps, port registers 301.4 to 345.3 ps (mean 328.6), skew 60.2 ps (extracted, SS) | signoff-release |
+| Hold buffers | under 10% of cell area | 1.96% (348.6 of 17,751.7 um2, 3,416 cells) | signoff-release |
+| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.2 mW (workload at TT) | signoff-release |
+| Routing | no violation | 0 router violations; sign-off routing, DRC (on the windows it ran) and LVS pass | signoff-release |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 | signoff-release |
+| Coverage | 90% of lines and branches | 100% lines, 98.3% branches | signoff-release |
+| Four-state reset | no control output unknown after reset | no control output unknown in 300 cycles after reset on the final netlist | signoff-release |
+| Router memory | about 36 GB at most | **39,131 MB** at 8 threads | signoff-release |
 
 ## Closed and open
 
-The block is not signed off. The closing run ended in SIGNOFF FAIL on one
-check, routing: the ECO's routing left two M2 corner-spacing violations
-between a rerouted net and two held nets in `u_im[3].u_enqueue`. The other
-28 checks pass, among them slack (setup and hold at SS, TT and FF in func and
-shift), electrical, clocks, frozen, drc, lvs, grid, ir, power, parasitics,
-sdc, constrained, exceptions, equiv, rtl, gatesim, bench, mutants, coverage,
-structure, crossings, placement, macros, size and goals. Of the project's own
-checks, scan shift, hold buffers, SLVT share and floorplan pass, and the
-clock tree and four-state checks fail.
+The block is signed off: run signoff-release ended in SIGNOFF PASS. Of the
+project's own checks, scan shift, four-state reset, clock tree, hold buffers, SLVT share and floorplan all pass on its layout.
 
-Closed in this pass: the scan inputs keep their port buffers (hold at SS and
-the port-buffer miss of run signoff-first are gone); repair keeps a 15% slew
-and capacitance margin before routing and the ECO stage repairs on extracted
-parasitics (40 pins over the slew limit before it, none after, in this run);
-the ECO stage works on a routed database, routing only its changed nets in
-rounds (runs eco-trial and eco-closure); port registers lie within 290 to
-350 ps; the constraints set loads on signal ports only and the clock tree is
-one stage; pins are placed from the pin table of the frozen floorplan and the
-sign-off judges outline, pins and pin order; the planned size is 125,000
-cells as the lock gives it; the pictures of placement by unit, congestion and
-routing; the design review table has a state for every row.
+Closed since run signoff-closure:
 
-Open (each is a row of `signoff/pending` with its figure):
+* The ECO's routing is checked against the held wiring after each round by
+  the router's checker, tile by tile, and held nets in a miss are routed
+  again (run records eco-check and signoff-release). Sign-off routing is
+  clean.
+* The four-state reset check passes on the final netlist: the matcher's won
+  count is loaded in every cycle, so that synthesis keeps its clear apart from
+  the hold mux (run record xprop-won-load).
+* The clock tree is legalized before it is adjusted, and the delay buffers of
+  the gate tree that made the gated branches last are taken out; the latest
+  sink fell from 360.4 to 345.3 ps at SS, extracted (run record tree-delay).
+* A second ECO pass puts a delay cell at each endpoint whose extracted hold
+  stays under 5 ps; it closed the -2.8 ps hold miss at FF on the scan input of
+  chain 12.
+* `make -n` no longer runs stages: sub-makes are called as plain make.
 
-* Clock insertion: the registers behind the write-data clock gate of
-  `u_im[3].u_enqueue` are clocked at 360.4 ps at SS, over 350 ps. The gated
-  branches hang from the leaves and add a gate and two buffer levels, and
-  legalizing the tree moved them 17 ps later. Sizing the gates up, and
-  holding the legalized tree during repair, did not remove it (run record
-  tree-gates).
-* Four-state reset check: `desc_ready` is still unknown after reset on the
-  final netlist, although the won count now has a reset (its flops are
-  synchronous-reset flops in the netlist). The remaining source has not been
-  traced on this netlist.
-* Routing: two M2 corner-spacing violations from the ECO's routing, which
-  holds the unchanged nets as special wiring and did not see the corner
-  spacing to them. A further round that releases the nets named by the
-  sign-off's routing check is the next step.
-* Router memory: detailed routing peaks at 39,331 MB, over about 36 GB, in
-  three attempts (run records route-memory and route-closure).
-* `make handoff` was built and checked on the layout of run signoff-first,
-  not on this one, and the release run (`--release`) has not been made.
-* The scan_en buffers form chains over 32 deep after placement repair; shift
-  timing and the shift simulation pass, and the own checks follow up to 256.
+Open (a row of `signoff/pending`):
+
+* Router memory: detailed routing peaks at 39,131 MB, over about 36 GB, after
+  three attempts (run records route-memory and route-closure). The largest
+  batch of the router's first pass holds its workers' results until it ends.
+
+Not done as planned: the stages of the release layout ran from a clean
+checkout under several `make` invocations as their commits landed, not in one
+`make signoff`; the ECO's second pass ran by the recipe's commands on the
+first pass's database, and its stage stamp was then set to the committed
+inputs (run record signoff-release). The first sign-off run of the
+first-pass database was stopped by the out-of-memory killer while a second
+sign-off run ran beside it.
 
 ## Documents
 
@@ -125,12 +121,13 @@ Icarus Verilog, Python 3, GNU time and, for the routing stages, jemalloc
 Each stage keeps a sha256 of its inputs under `build/` and runs again only
 when that changes, and prints its time and peak memory. Detailed routing runs
 at 8 threads (`DRT_THREADS`) with jemalloc, the ECO's router at 6, the other
-stages at 8. The stages of the closing rebuild took: synthesis 501 s,
-floorplan, scan swap and grid 28 s, global placement 1,547 s, placement
-125 s, scan stitching 23 s, clock tree 1,187 s, global routing 870 s,
-detailed routing 4,293 s (39,331 MB), fill 134 s, ECO 1,381 s (9,111 MB),
-GDS 19 s, picture 33 s, and the sign-off command 2,533 s (42 minutes); the own
-checks about 15 minutes (runs route-closure and signoff-closure).
+stages at 8. The stages of the release layout took: synthesis 269 s,
+floorplan, scan swap and grid 17 s, global placement 795 s, placement 119 s,
+scan stitching 14 s, clock tree 1,070 s, global routing 613 s, detailed
+routing 4,143 s (39,131 MB), fill 130 s, ECO 2,237 s in its first pass
+(12,673 MB) and 666 s in its second, GDS 22 s, picture 36 s, and the sign-off
+command 2,980 s beside the release run (run signoff-release). `make handoff`
+runs its timing, model and SDC sessions side by side (`HANDOFF_JOBS`).
 
 `.ci/run` installs what it needs and calls `make ci`. A run of `.ci/run` in a
 fresh clone of commit 3449b73, with an empty HOME and no build folder, passed
