@@ -17,10 +17,11 @@ Gauley-SCH integration notes, section 10.
 
 The layout of this release is that of run signoff-release: the RTL of commit
 f1c53b0 rebuilt from synthesis in a clean clone, with the flow of commit
-078043c. Its whole sign-off run ended in SIGNOFF PASS, and its release run
-(``--release``) is given in the Gauley-SCH integration notes, section 10.1,
-and in the run record signoff-release. What is still open is listed in
-section 5.
+078043c. Its whole sign-off run ended in SIGNOFF PASS (29 checks), and so did
+its release run, ``signoff run --release`` (30 checks, the record check
+among them). The verdict and figures are given in the Gauley-SCH integration
+notes, section 10, and in the run record signoff-release. What is still open
+is listed in section 5.
 
 2 Contents
 ==========

@@ -140,7 +140,12 @@ of ``u_im[2].u_enqueue``.
 5 Release run
 =============
 
-The release run (``signoff run --release``, ``-j 4``, its own ``--out``) was
-started on the same database beside the sign-off run, and its verdict is
-given here once it ends.
+The release run (``signoff run --release``, ``-j 4``, its own ``--out``) ran
+on the same database beside the sign-off run and took about 3,850 s. It
+applied the release bars and ended in SIGNOFF PASS: 30 checks passed, the
+record check among them (24 of 24 figures against ``runs/signoff.csv``), and
+antenna, rebuilt, levels and faults had nothing to judge. Its DRC deck ran on
+116 of the die's 580 windows, and 57,454 markers in 18 rules that stock
+blocks also break were not judged, as in the sign-off run. The one control
+mutant that survives is the one listed in section 12 of the specification.
 

@@ -25,9 +25,11 @@ at MC_WINDOW = 2, rebuilt from synthesis in a clean clone with an empty build
 folder, with the flow of commit 078043c. A whole `signoff run` in `func` and
 `shift` on it ended in **SIGNOFF PASS** (29 checks passed, 5 with nothing to
 judge), with the `[frozen]` section in and `signoff/pending` holding only the
-router-memory target of the project's own. The figures below are from that
-run; `runs/signoff.csv` holds all of them and runs/signoff-release.rst records
-the run. The release notes are doc/release.rst.
+router-memory target of the project's own. The release run
+(`signoff run --release`) on the same layout also ended in **SIGNOFF PASS**
+(30 checks). The figures below are from the sign-off run; `runs/signoff.csv`
+holds all of them and runs/signoff-release.rst records both runs. The release
+notes are doc/release.rst.
 
 ## Targets and results
 
