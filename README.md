@@ -129,7 +129,9 @@ scan stitching 14 s, clock tree 1,070 s, global routing 613 s, detailed
 routing 4,143 s (39,131 MB), fill 130 s, ECO 2,237 s in its first pass
 (12,673 MB) and 666 s in its second, GDS 22 s, picture 36 s, and the sign-off
 command 2,980 s beside the release run (run signoff-release). `make handoff`
-runs its timing, model and SDC sessions side by side (`HANDOFF_JOBS`).
+runs its timing, model and SDC sessions side by side (`HANDOFF_JOBS`); on the
+release layout it took 22 minutes at 3 jobs, every hand-off check passed, and
+its reports, insertion-delay file and manifest are committed in `handoff/`.
 
 `.ci/run` installs what it needs and calls `make ci`. A run of `.ci/run` in a
 fresh clone of commit 3449b73, with an empty HOME and no build folder, passed
