@@ -149,3 +149,12 @@ antenna, rebuilt, levels and faults had nothing to judge. Its DRC deck ran on
 blocks also break were not judged, as in the sign-off run. The one control
 mutant that survives is the one listed in section 12 of the specification.
 
+6 Hand-off
+==========
+
+``make handoff HANDOFF_RUN=signoff-release HANDOFF_JOBS=3`` ran in the same
+clone after the sign-off run and took 22 minutes. Every check of the views
+passed (views at SS, TT and FF, SPEF, SDC of ``func`` and ``shift``). The
+manifest names commit 078043c with local changes, and the only change in that
+working tree was ``runs/signoff.csv``, written by the sign-off run's
+``--record``.
