@@ -40,6 +40,7 @@ coverage:
 -include flow/backend.mk
 -include flow/pictures.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

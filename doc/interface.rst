@@ -86,7 +86,8 @@ Cycle      Step
 1, 4, 7    Round r: requests and uplink grants in each matcher
 2, 5, 8    Round r: accept, link requests sent to the link arbiters
 3, 6, 9    Round r: link grants, availability returned to all matchers
-10         Offer: each idle link with credit offers itself to a blocked uplink
+10         Offer: each idle link with credit offers itself to a blocked uplink,
+           unless CTRL.OFFER_OFF was 1 at the snapshot (section 9.5)
 11         Each matcher resolves the offers to its IM
 12         Offers confirmed at the link arbiters
 13         Commit: counts, residual fanouts, pointers and credits updated
@@ -225,6 +226,12 @@ its uplink-grant pointer. A candidate picked by several uplinks takes the
 lowest-numbered one, and a head takes every offered link of that uplink to an
 OM that it may take (section 5.3). Offers that are not taken leave the link idle, even
 where another candidate could have used them.
+
+New in release 1.1: in a slot whose snapshot found CTRL.OFFER_OFF at 1, no
+uplink counts as blocked, so no link makes an offer and the slot's schedule is
+that of rounds 1 to 3 alone. Pointers, credits, outstanding counts and
+residual fanouts then change exactly as in a slot in which no uplink was
+blocked.
 
 5.5 Round-robin pointers
 ------------------------
@@ -412,7 +419,8 @@ reset and wrap.
 Address       Name              Access  Contents
 ============  ================  ======  ===========================================
 0x000         ID                RO      0x4753_01WW, WW = MC_WINDOW
-0x004         CTRL              RW      Bit 0: START
+0x004         CTRL              RW      Bit 0: START;
+                                        bit 1: OFFER_OFF (new in release 1.1)
 0x008         STATUS            RW      Bit 0: CREDIT_ERR (RO, any CREDIT_ERR bit);
                                         bit 1: SEQ_ERR (write 1 to clear);
                                         bit 2: RUNNING (RO, START and not in reset)
@@ -456,6 +464,25 @@ The table write takes place in the second cycle after the high-word data phase
 and has priority over lookups, which wait one cycle. A lookup that takes place
 after the write sees the new entry, and one before it sees the old one
 (section 6.4).
+
+9.5 Offer round switch
+----------------------
+
+New in release 1.1. CTRL.OFFER_OFF (reset value 0) lets the block run without
+the offer round, and lets a test measure what that round gains. The throughput
+and latency of the Gauley-SCH specification are those with the bit at 0.
+
+A write to CTRL changes the register at the rising edge that completes its
+data phase, and a read whose data phase follows returns the new value. The
+block copies OFFER_OFF at the end of each slot's snapshot cycle (cycle 0), and
+that copy decides the slot's offer round (cycle 10). A write whose data phase
+completes at the edge that starts cycle 0, or earlier, therefore applies to
+that slot. A write whose data phase completes at the edge that ends cycle 0,
+or later, applies from the next slot on. The bit is read and written with
+START in one word, so software that changes one of them writes both.
+
+The internal reset clears OFFER_OFF and its copy. While START is 0 no link is
+available, so the bit changes nothing until START is set.
 
 10 Where requests meet
 ======================

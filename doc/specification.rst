@@ -527,3 +527,89 @@ Starting utilization            48.15%, and 48.33% at 5e5e57e
 Pin order                       by edge and IM, as the floorplan stage
                                 places them from the port list
 ==============================  ==========================================
+
+14 Release 1.1: offer round switch
+==================================
+
+14.1 Function
+-------------
+
+Release 1.1 adds CTRL bit 1, OFFER_OFF (section 9.2 of the Gauley-SCH
+interface, new in release 1.1). While the bit is 1 no uplink counts as
+blocked, so no link makes an offer and the schedule of the slot is that of the
+three request-grant-accept rounds alone. Pointers, credits, outstanding counts
+and residual fanouts then behave exactly as in a slot in which no link found a
+blocked uplink. The register slave copies the bit into ``offer_off_slot`` at
+each snapshot, and the copy holds for the whole slot, so that a write in
+mid-slot never splits an offer round. The reset value is 0, and the throughput
+and latency targets of section 12 apply with the bit at 0.
+
+14.2 Where the change is made
+-----------------------------
+
+The offer is made in the 64 link arbiters and resolved in the 8 matchers, and
+both read one signal per CM and IM: ``cm_blocked``, formed in the top level
+from the arbiters' registered requests and grants of round 3. Gating that
+signal stops every offer at its source, and the matchers then see no offer
+and need no change. The three places were compared as given below, counted in
+cells of the release 1.0 netlist.
+
+===============================  ===========  =========================================
+Place of the gate                New gates    Reason
+===============================  ===========  =========================================
+``cm_blocked`` (8 CMs x 8 IMs)   64           One AND2 at each of the 64 driven nets
+Offer phase in each arbiter      64 or more   The phase also selects the arbiter's
+                                              own offer registers
+Offer registers in the matchers  512          64 offer bits in each of 8 matchers
+===============================  ===========  =========================================
+
+The ``cm_blocked`` nets keep their names through synthesis, so each gate is
+placed at the net's driver in the arbiters' band at the centre of the die,
+and the 64 gates share one enable from the slot copy.
+
+14.3 ECO size
+-------------
+
+The ECO is estimated below from the release 1.0 netlist before it is run.
+These two figures are the release's goals ``cells_added`` and
+``nets_rerouted``.
+
+=========================================  =====  =====
+Part                                       Cells  Nets
+=========================================  =====  =====
+CTRL.OFFER_OFF: scan flop, next state      5      11
+(AO21, OR3, AND3 as START has), inverter
+Slot copy: scan flop, NOR2, AO21, AND2     4      5
+Gates on ``cm_blocked``                    64     128
+Enable tree: one buffer for each CM        8      9
+CTRL read-back: AND5 decode, AO21          2      7
+Clock leaf, scan chain and scan enable     0      5
+Repair allowance (hold, slew, setup)       17     25
+Total                                      100    190
+=========================================  =====  =====
+
+A net counts as rerouted when a pin is added to it or taken from it. Each gate
+on ``cm_blocked`` splits one net into two, and every existing net that the
+new logic reads (the CTRL address decode, the write data, the reset and the
+snapshot) gains a pin. The new flops join a scan chain next to the flop at
+which they are inserted and hang on the nearest leaf of the clock tree.
+
+14.4 ECO flow and sign-off
+--------------------------
+
+The ECO starts from release 1.0's routed database as ``make signoff`` leaves
+it. It adds the cells by script, places them with every cell of release 1.0
+locked, removes fill cells only where a new cell lands, repairs on extracted
+parasitics with buffers on the new nets alone, and routes only the changed
+nets with all other wiring held. Its sign-off configuration has the same
+limits as release 1.0, a ``[frozen]`` section that holds placement, pins, pin
+order and outline against the start database, and these goals.
+
+===================  ===========  ====================================
+Goal                 Bound        Derivation
+===================  ===========  ====================================
+``cells_added``      at most 100  Section 14.3
+``nets_rerouted``    at most 190  Section 14.3
+Setup slack at SS    at least     Release 1.0's +143.0 ps less 2% of
+                     +118 ps      the period
+===================  ===========  ====================================
