@@ -315,3 +315,88 @@ the rebuild that followed are listed below, with the fix at their cause.
        round (run eco-check).
      - Sign-off routing
      - Closed: sign-off routing clean (runs eco-check and signoff-release)
+
+5 Release 1.1
+=============
+
+The OFFER_OFF change of release 1.1 (Gauley-SCH specification, section 14)
+was reviewed from the requirements, the specification and the patch, before
+its layout was built, by working the cases below through the RTL. Each case
+was also run on a bench of the review's own that compared the patched RTL with
+release 1.0, unchanged for the bit at 0 and with ``cm_blocked`` forced to zero
+for the bit at 1. No fault was found in the RTL. The faults found in the
+documents are listed below, and the documents now carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - CTRL set to 0x3, then a reset in any phase of a slot. Both the bit
+       and its slot copy are cleared, but the interface's list of what the
+       internal reset clears (section 8) named START alone.
+     - Low
+     - OFFER_OFF and its slot copy added to the list.
+     - ``reset_phases`` with the bit set
+     - Fixed in the interface
+   * - E2
+     - Section 14.2 of the specification said that the matchers read
+       ``cm_blocked``. Only the arbiters do, and the matchers see the
+       resulting offers.
+     - Low
+     - Reworded.
+     - ``offer``: no offer with the bit at 1 while uplinks are blocked
+     - Fixed in the specification
+   * - E3
+     - Sections 3.3, 3.5 and 4.1 of the specification still described
+       release 1.0, without ``offer_off_slot``, its copy in cycle 0 or the
+       gate in cycle 10, and section 14.1 cited the register map only.
+     - Low
+     - The three sections name the copy and the gate, and section 14.1
+       cites sections 9.2 and 9.5 of the interface.
+     - Document only
+     - Fixed in the specification
+   * - E4
+     - A CTRL write whose data phase completes at the edge that ends cycle
+       0 meets the snapshot's copy of the bit. Section 9.5 gave the outcome
+       (from the next slot), but the table of section 10 had no row for it.
+     - Low
+     - Row added to section 10 of the interface.
+     - ``offer``: writes one cycle before and after the snapshot
+     - Fixed in the interface
+
+The cases worked without a fault are listed below.
+
+===============================  =============================================
+Case                             What was checked
+===============================  =============================================
+Write timing                     96 writes with the address phase in each of
+                                 the 16 slot cycles, both ways: a write whose
+                                 data phase completes at the edge that starts
+                                 cycle 0 or earlier applies to that slot, one
+                                 completing at the edge that ends it or later
+                                 applies from the next
+Blocked uplinks, short credits   Bit at 1 with links held at their limits:
+                                 outstanding counts, pointers, owners, offer
+                                 registers and results equal to release 1.0
+                                 with ``cm_blocked`` at zero, about 21,000
+                                 cycles in four scenarios
+Stale offer state                ``offer_valid``, ``offer_im`` and ``conf_q``
+                                 zero at commit in 155 slots with the bit set
+Bit at 0                         Equal to release 1.0, read data included,
+                                 over 7,161 cycles with 399 offers
+Reset and START                  Reset in each of the 16 phases with the bit
+                                 set; START at 0 with the bit set, no grant and
+                                 no count change in 320 cycles
+Bit cleared in mid-traffic       No offer round split between two values
+Read-back                        CTRL read back to back after each write; ID
+                                 and STATUS unchanged
+Four-state simulation            Synthesized patched netlist: the slot copy and
+                                 every control output known after reset
+===============================  =============================================

@@ -373,8 +373,9 @@ would follow are not sent. A reset request, however short, always leads to an
 internal reset of at least one cycle.
 
 The internal reset clears every unicast count, the multicast queue pointers, the
-head window, the outstanding counts, CTRL.START, the counters and the error
-flags, and sets every LIMIT to 8. The group table keeps its contents. After a
+head window, the outstanding counts, CTRL.START, CTRL.OFFER_OFF and its slot
+copy (new in release 1.1), the counters and the error flags, and sets every
+LIMIT to 8. The group table keeps its contents. After a
 reset of this block alone the IMs must treat every queued cell as lost to the
 scheduler: the descriptors must be sent again or the cells dropped, and every
 ring index is free.
@@ -513,6 +514,8 @@ AHB write while ``rst_n`` is low            Held up to 4 cycles, then ERROR,
                                             nothing written
 AHB write while reset is being released     Held with ``ahb_hreadyout`` low, then
                                             completed
+CTRL write completing at the edge that      OFFER_OFF applies from the next slot
+ends cycle 0 (new in release 1.1)           (section 9.5)
 ==========================================  ========================================
 
 11 Grant, select and copy-mask streams

@@ -148,7 +148,8 @@ In cycles 3, 6 and 9 it is that value less the links granted so far in the slot.
 ``held_req`` and ``held_gnt`` are each arbiter's registered requests and grants
 of the latest round. From them each CM's blocked uplinks are found in cycle 10
 (``cm_blocked``), and each available link offers itself, round-robin from its
-pointer, to one blocked IM. The owner of each link is registered at the end of
+pointer, to one blocked IM. From release 1.1, ``cm_blocked`` is forced to zero
+in a slot whose snapshot found CTRL.OFFER_OFF set (section 14). The owner of each link is registered at the end of
 cycle 12 and held until the end of cycle 12 of the next slot
 (``owner_valid``, ``owner_im``).
 
@@ -169,7 +170,9 @@ register slave (``cnt_uc``, ``cnt_mc``, ``cnt_discard``).
 
 ``gsch_ahb_regs`` drives START, the 64 limits and the group-table write
 (``gt_wr_valid``, ``gt_wr_addr``, ``gt_wr_data``: one cycle, to all eight
-enqueue units at once). It takes each arbiter's outstanding count and
+enqueue units at once). From release 1.1 it also drives ``offer_off_slot``,
+the copy of CTRL.OFFER_OFF taken at each snapshot, to the gates on
+``cm_blocked`` in the arbiters' band (section 14). It takes each arbiter's outstanding count and
 credit-error pulse, the event counts and, from each enqueue unit, the number of
 heads presented at each snapshot (``heads_presented``).
 
@@ -195,15 +198,17 @@ and six cycles later.
 Cycle  Matchers (IM side)                   Link arbiters (CM side)
 =====  ===================================  ===================================
 0      Register the snapshot of counts and  Drive availability: START and
-       heads, and the availability          outstanding count below the limit
+       heads, and the availability          outstanding count below the limit.
+                                            Copy CTRL.OFFER_OFF (release 1.1)
 1      Fold in the previous round's link
        grants, request, cover check,
        uplink grant
 2      Accept, drive link requests          Register link requests
 3                                           Grant round-robin, drive grants
                                             and availability
-10     Fold in round 3's grants, register   Find blocked uplinks, offer each
-       the offers                           idle link to one of them
+10     Fold in round 3's grants, register   Find blocked uplinks, none while
+       the offers                           the copy is set (release 1.1),
+                                            offer each idle link to one of them
 11     Resolve offers per IM, drive         Register confirms
        confirms, register the results
 12     Enqueue copies head data into its    Owners of the slot registered
@@ -534,8 +539,8 @@ Pin order                       by edge and IM, as the floorplan stage
 14.1 Function
 -------------
 
-Release 1.1 adds CTRL bit 1, OFFER_OFF (section 9.2 of the Gauley-SCH
-interface, new in release 1.1). While the bit is 1 no uplink counts as
+Release 1.1 adds CTRL bit 1, OFFER_OFF (sections 9.2 and 9.5 of the
+Gauley-SCH interface, new in release 1.1). While the bit is 1 no uplink counts as
 blocked, so no link makes an offer and the schedule of the slot is that of the
 three request-grant-accept rounds alone. Pointers, credits, outstanding counts
 and residual fanouts then behave exactly as in a slot in which no link found a
@@ -547,11 +552,11 @@ and latency targets of section 12 apply with the bit at 0.
 14.2 Where the change is made
 -----------------------------
 
-The offer is made in the 64 link arbiters and resolved in the 8 matchers, and
-both read one signal per CM and IM: ``cm_blocked``, formed in the top level
-from the arbiters' registered requests and grants of round 3. Gating that
-signal stops every offer at its source, and the matchers then see no offer
-and need no change. The three places were compared as given below, counted in
+The offer is made in the 64 link arbiters and resolved in the 8 matchers.
+The arbiters make it from one signal per CM and IM, ``cm_blocked``, formed in
+the top level from their registered requests and grants of round 3, and the
+matchers see only the offers that result. Gating that signal stops every
+offer at its source, and the matchers then see no offer and need no change. The three places were compared as given below, counted in
 cells of the release 1.0 netlist.
 
 ===============================  ===========  =========================================

@@ -107,3 +107,17 @@ eco-signoff: eco-synth eco-gds eco-picture
 	exit $$status
 
 release-1.1: eco-signoff
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------------
+# make handoff builds the views of the latest release. HANDOFF_RELEASE=1.0
+# gives those of release 1.0 from build/backend.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_ODB      := $(ECO_LAYOUT)/6_final.odb
+HANDOFF_GDS      := $(ECO_LAYOUT)/6_final.gds
+HANDOFF_DEF      := $(ECO_LAYOUT)/6_final.def
+HANDOFF_SIGNOFF  := build/signoff/gauley_sch-$(ECO_NAME)
+HANDOFF_SPEF_DIR := $(HANDOFF_SIGNOFF)/parasitics
+endif

@@ -100,7 +100,7 @@ diff -ruN a/rtl/gsch_ahb_regs.sv b/rtl/gsch_ahb_regs.sv
 diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
 --- a/tb/gauley_sch_tb.sv
 +++ b/tb/gauley_sch_tb.sv
-@@ -806,6 +806,27 @@
+@@ -806,6 +806,36 @@
      ahb_write('h004, 32'd1);
    endtask
  
@@ -114,7 +114,16 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
 +    if (r.done_cycle != last_cycle) begin
 +      report_error($sformatf("CTRL write ended in cycle %0d, intended %0d", r.done_cycle, last_cycle));
 +    end
-+    ahb_check('h004);
++    check_ctrl();
++  endtask
++
++  // CTRL alone needs no settled credits, so it can be read in mid-traffic
++  task automatic check_ctrl();
++    bit [31:0] value;
++    ahb_read('h004, value);
++    if (value != model.register_read('h004)) begin
++      report_error($sformatf("CTRL reads %08h, model expects %08h (section 9.5)", value, model.register_read('h004)));
++    end
 +  endtask
 +
 +  // The slot was matched exactly and its offer round had something to do
@@ -128,7 +137,7 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
    // Stop traffic and wait until every cell is scheduled and every credit is back
    task automatic drain(int max_slots);
      int waited = 0;
-@@ -872,8 +893,8 @@
+@@ -872,8 +902,8 @@
      end
      $display("RUN %s: slots %0d, accepted %0d, uc grants %0d, mc grants %0d, discards %0d, lost to reset %0d, cycles %0d%s",
               test_name, slots_seen, accepted, model.uc_grants, model.mc_grants, model.discards, model.lost_cells, stable_cycle, figures);
@@ -139,7 +148,7 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
      $display("FIGURE cycles %0d", stable_cycle);
      if (error_count != 0) begin
        $display("BENCH FAIL");
-@@ -1180,6 +1201,119 @@
+@@ -1180,6 +1210,119 @@
    endtask
  
    // ==========================================================================
@@ -259,7 +268,7 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
    // Run: contended offer rounds
    // ==========================================================================
    task automatic run_offer();
-@@ -1206,6 +1340,7 @@
+@@ -1206,6 +1349,7 @@
        wait_slots(1);
      end
      drain(400);
@@ -267,7 +276,7 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
  
      // Random variants: single cells on contended OMs while few links have credit
      set_limits(1);
-@@ -1213,6 +1348,11 @@
+@@ -1213,6 +1357,11 @@
      return_max = 64;
      for (int s = 0; s < 250; s++) begin
        int hot = rng.below(8);
@@ -279,7 +288,7 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
        for (int i = 0; i < NUM_IM; i++) begin
          if (pending[i].size() < 12) begin
            void'(push_desc(i, uc_descriptor(rng.below(8), 8*hot + rng.below(8)), 0, 1'b0));
-@@ -1229,7 +1369,14 @@
+@@ -1229,7 +1378,14 @@
      end
      drain(600);
      check_registers();
@@ -295,14 +304,14 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1532,11 +1679,17 @@
+@@ -1532,11 +1688,17 @@
        wait_slots(8);
        drain(100);
  
 +      // The second reset meets OFFER_OFF set
 +      if (pass == 1) begin
 +        ahb_write('h004, 32'd3);
-+        ahb_check('h004);
++        check_ctrl();
 +      end
 +
        // Entry with rst_n low for 20 cycles
@@ -314,14 +323,14 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
        during.not_before   = reset_fall_at + 6;
        during.expect_error = 1'b1;
        during.model_error  = 1'b0;
-@@ -1807,16 +1960,20 @@
+@@ -1807,16 +1969,20 @@
  
      bring_up();
  
 -    // Idle before START: beats with no cell
 +    // Idle before START, with OFFER_OFF set alone: beats with no cell
 +    ahb_write('h004, 32'd2);
-+    ahb_check('h004);
++    check_ctrl();
      uc_load = 0.3;
      wait_slots(20);
      if (model.uc_grants != 0) begin
@@ -333,25 +342,25 @@ diff -ruN a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
      ahb_check('h008);
      wait_slots(10);
 +    ahb_write('h004, 32'd1);
-+    ahb_check('h004);
++    check_ctrl();
      uc_load = 0.0;
      wait_slots(30);
  
-@@ -1831,6 +1988,8 @@
+@@ -1831,6 +1997,8 @@
      ahb_write('h014, 32'hFFFF_FFFF);
      ahb_check('h000);
      ahb_check('h014);
 +    ahb_write('h004, 32'hFFFF_FFFF);
-+    ahb_check('h004);
++    check_ctrl();
      for (int l = 0; l < 4; l++) begin
        om_depth[l] = 63;
      end
-@@ -1861,6 +2020,8 @@
+@@ -1861,6 +2029,8 @@
      r.size = 3'd0;
      ahb_wait(r);
      ahb_check('h004);
 +    ahb_write('h004, 32'd1);
-+    ahb_check('h004);
++    check_ctrl();
      ahb_extra_wait = 1;
  
      // Light traffic, then idle with START cleared

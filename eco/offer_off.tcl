@@ -67,7 +67,7 @@ proc net_pins {} {
 set before_pins [net_pins]
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -532,8 +532,17 @@ foreach corner {ss ff} {
   read_spef -corner $corner $start_spef
 }
 global_route -start_incremental
+
+# An old cell that loads a new net stays free, since the resizer cannot
+# buffer a net in front of a load that it may not touch (RSZ-3006).
+set loads {}
+foreach name $added_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set loads [[$iterm getInst] getName] 1
+  }
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && ![dict exists $loads [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -545,6 +554,17 @@ foreach inst [$block getInsts] {
   }
 }
 place_new_cells
+
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+if {[llength $resized]} {
+  error "offer_off: the repair resized [llength $resized] cells of release 1.0: [lrange $resized 0 4]"
+}
 
 set added 0
 foreach inst [$block getInsts] {
