@@ -343,7 +343,8 @@ documents are listed below, and the documents now carry their fixes.
        internal reset clears (section 8) named START alone.
      - Low
      - OFFER_OFF and its slot copy added to the list.
-     - ``reset_phases`` with the bit set
+     - ``offer`` and ``first_access``: reset with the bit set, CTRL read
+       as 0 after it
      - Fixed in the interface
    * - E2
      - Section 14.2 of the specification said that the matchers read

@@ -466,7 +466,10 @@ Run               Content
 ================  ===============================================================
 ``workload``      Uniform unicast at 90% per port, throughput and latency figures
 ``mcast_cover``   Partial and full covers, heads presented per slot, head supply
-``offer``         Offer contention of review finding R1
+``offer``         Offer contention of review finding R1. Release 1.1 adds
+                  OFFER_OFF writes one cycle before and at the snapshot edge,
+                  read-back, a reset with the bit set, and the 90% uniform
+                  unicast load with the bit at 1
 ``rewrite``       Group rewrites word by word in mid-traffic
 ``credits``       Exhaustion, returns at zero and at the limit, LIMIT changes
 ``reset_phases``  Reset at every phase of a slot with finite OM queues
@@ -474,7 +477,8 @@ Run               Content
 ``order``         Per-port order of unicast and multicast cells
 ``starvation``    Pointer pattern of review case S4
 ``ring``          Ring liveness with a long-blocked head, live count at the limit
-``framing``       Slot framing and register map
+``framing``       Slot framing and register map, with OFFER_OFF set while
+                  START is 0 (release 1.1)
 ``mixed``         Mixed random traffic, second seed
 ================  ===============================================================
 
@@ -489,11 +493,22 @@ Figure                               Result        Target
 ===================================  ============  =========
 Unicast carried at 90% load          100.1%        99.5%
 Snapshot to last beat                21 cycles     22
+Same, OFFER_OFF at 1 (release 1.1)   100.13%,      none
+                                     21 cycles
 Mutants caught, all                  30 of 30      85%
 Mutants caught, control              19 of 20      70%
 Line coverage                        100%          90%
 Branch coverage                      98.3%         90%
 ===================================  ============  =========
+
+The release 1.1 figures are from the patched copy (section 14), on which the
+mutants and coverage were run again: 30 of 30 and 19 of 20 caught, 100% of
+lines and 98.3% of branches. The draw of 50 mutants placed none in the new
+logic, so the new checks were also seen failing by hand on three changes of
+the copy: the bit ignored, the bit copied one cycle late and its reset lost.
+With the bit at 0 the offer round scheduled 443 cells in the ``offer`` run and
+2,094 in ``workload`` among the slots predicted exactly, and with the bit at 1
+none, where the round would have made 2,257 offers.
 
 Every run also checks each IM's live count against ``desc_ready`` (section 6.2
 of the interface document), and ``mcast_cover`` checks the head supply at the
