@@ -27,3 +27,4 @@ xprop-won-load,f1c53b0,2,synth,,,,,,,125297,four-state reset check on the synthe
 eco-check,b7861b6,2,signoff,149.0,0.0,4.9,0,0,17811.1,128654,ECO routing checked by the router checker after each round (commit 000a774): round 2 found the 2 M2 corner-spacing misses and released 2 held nets; round 3 clean; eco 1923 s at 15.8 GB; signoff routing clean (failed only on the stale pending row); 28 checks pass
 tree-delay,f1c53b0,2,cts,175.8,0.0,5.7,,,,,clock tree legalized before adjustment; 4 of 13 latency-balancing delay buffers ahead of the gates taken out; flops 291.4-342.5 ps at SS (was 287.7-366.3) and skew 51.1 ps; 3260 hold buffers (placement estimates)
 signoff-release,f1c53b0,2,signoff,143.0,0.0,4.4,0,0,17751.7,128014,rebuilt from synthesis in a clean clone (flow 078043c); ECO in two passes (15 cells then 4 delay cells; -2.8 ps hold at FF closed); whole signoff run in func and shift: SIGNOFF PASS with 29 checks; route 4143 s at 39131 MB
+bench-offer-off,4d992cb,2,bench,,,,,,,,release 1.1 patched copy: bench 12 of 12 runs pass; OFFER_OFF at 1 carries 100.13% at 90% uniform unicast in 21 cycles; mutants 30/30 and 19/20 (none drawn in the new logic); coverage 100% lines 98.3% branches
