@@ -354,7 +354,10 @@ nothing. Software starts the block as follows:
 2. Write LIMIT for each link whose OM queue space differs from the reset
    value of 8.
 3. Wait until every OM queue has drained, then write 1 to CTRL.START. From
-   then STATUS.RUNNING reads 1.
+   then STATUS.RUNNING reads 1. From release 1.1, CTRL bit 1 (OFFER_OFF)
+   shares the word, so 0x1 starts the block with the offer round and 0x3
+   without it. The switch may be written at any time and takes effect at a
+   slot's snapshot (Gauley-SCH interface document, section 9.5).
 
 After a reset of this block alone, every queued cell is lost to the
 scheduler. The IMs must send those descriptors again or drop the cells, and

@@ -31,6 +31,27 @@ router-memory target of the project's own. The release run
 holds all of them and runs/signoff-release.rst records both runs. The release
 notes are doc/release.rst.
 
+## Release 1.1, in progress
+
+Release 1.1 adds CTRL bit 1, OFFER_OFF, which turns the link-offer round off
+from the next slot's snapshot (Gauley-SCH interface, sections 5.4 and 9.5;
+Gauley-SCH specification, section 14). It is built as an ECO on release 1.0's
+routed database, by the specification's rules for a change after sign-off:
+release 1.0's RTL, bench and scripts stay as they are, the RTL and bench
+change is the patch `eco/offer_off.patch` that make applies to a copy under
+`build/eco/src`, the ECO is the script `eco/offer_off.tcl` on the database
+that `make signoff` leaves, and its sign-off configuration is
+`signoff/gauley_sch-offer_off.toml` with the same limits, a `[frozen]`
+section and its own goals (at most 100 cells added and 190 nets rerouted,
+setup slack at SS of at least +118 ps).
+
+    make signoff        # release 1.0, as before
+    make release-1.1    # ECO on release 1.0's database, sign-off and own checks
+
+Release 1.1 is not built yet: no release 1.1 layout has been signed off, and
+the target has not been run on the rebuilt release 1.0 database. What stands
+is given under "Closed and open".
+
 ## Targets and results
 
 The table gives each target of the specification against run
