@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/gauley_sch.toml
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants coverage ci early signoff clean
+.PHONY: all lint bench mutants coverage ci ci-function ci-constraints ci-floorplan ci-early early signoff clean
 
 all: bench
 
@@ -45,11 +45,36 @@ coverage:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The early run reads the database that flow-ci leaves after global placement
-early: flow-ci
-	$(SIGNOFF) run $(CONFIG) --early build/flow/3_1_gpl.odb
+# make ci runs the function checks beside the flow, and the three checks of
+# the placed database side by side once global placement ends. The flow keeps
+# the NUM_CORES of make signoff, and the signoff runs take the cores that it
+# leaves. Each job writes its own log under build/ci and prints the tail of
+# that log when it fails. A failed job stops none of the others.
+CI_JOB         := scripts/ci_job.sh
+GPL_DB         := $(FLOW_DIR)/3_1_gpl.odb
+FUNCTION_CORES ?= 7
+EARLY_CORES    ?= 4
 
-ci: mutants coverage flow-ci early
+ci:
+	make --no-print-directory --jobs 4 --keep-going --output-sync=line \
+	  ci-function ci-constraints ci-floorplan ci-early
+
+# One run for all function checks, so that lock and design run once
+ci-function:
+	@$(CI_JOB) function $(SIGNOFF) run $(CONFIG) -j $(FUNCTION_CORES) \
+	  --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+ci-constraints: global-place
+	@$(CI_JOB) constraints make --no-print-directory ci-checks
+
+ci-floorplan: global-place
+	@$(CI_JOB) floorplan make --no-print-directory check-floorplan CHECK_DB=$(GPL_DB)
+
+ci-early: global-place
+	@$(CI_JOB) early $(SIGNOFF) run $(CONFIG) -j $(EARLY_CORES) --early $(GPL_DB)
+
+early: global-place
+	$(SIGNOFF) run $(CONFIG) -j $(EARLY_CORES) --early $(GPL_DB)
 
 # ----------------------------------------------------------------------------
 # Sign-off: the whole rebuild to GDS, the signoff command and the own checks

@@ -85,12 +85,18 @@ place-timing: place
 # ----------------------------------------------------------------------------
 # CI: through global placement, then the checks
 # ----------------------------------------------------------------------------
-.PHONY: flow-ci check-floorplan
+# The checks only read the database, so they take two threads and leave the
+# rest to the jobs that make ci runs beside them
+CHECK_OPENROAD := openroad -exit -no_splash -threads 2
+
+.PHONY: flow-ci ci-checks check-floorplan
 flow-ci: global-place
-	CI_DB=$(FLOW_DIR)/3_1_gpl.odb $(OPENROAD) flow/ci_checks.tcl
-	make --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/3_1_gpl.odb
+	make --no-print-directory ci-checks check-floorplan CHECK_DB=$(FLOW_DIR)/3_1_gpl.odb
+
+ci-checks:
+	CI_DB=$(FLOW_DIR)/3_1_gpl.odb $(CHECK_OPENROAD) flow/ci_checks.tcl
 
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(FLOW_DIR)/2_1_floorplan.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
