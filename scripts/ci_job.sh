@@ -19,7 +19,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 
 if [ $status -eq 0 ]; then
-  echo "$name: passed in $seconds s ($(tail -n 1 "$log")), log in $log"
+  echo "$name: passed in $seconds s ($(tail -n 1 "$log" | cut -d";" -f1)), log in $log"
   exit 0
 fi
 tail -n 40 "$log" >&2
