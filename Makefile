@@ -59,9 +59,11 @@ ci:
 	make --no-print-directory --jobs 4 --keep-going --output-sync=line \
 	  ci-function ci-constraints ci-floorplan ci-early
 
-# One run for all function checks, so that lock and design run once
+# One run for all function checks, so that lock and design run once. It runs
+# at a lower priority because the flow sets the time of make ci, and the
+# function checks finish well within it.
 ci-function:
-	@$(CI_JOB) function $(SIGNOFF) run $(CONFIG) -j $(FUNCTION_CORES) \
+	@$(CI_JOB) function nice -n 10 $(SIGNOFF) run $(CONFIG) -j $(FUNCTION_CORES) \
 	  --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 ci-constraints: global-place
