@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/gauley_sch.toml
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants coverage ci ci-function ci-constraints ci-floorplan ci-early early signoff clean
+.PHONY: all lint bench mutants coverage ci ci-function ci-place ci-constraints ci-floorplan ci-early early signoff clean
 
 all: bench
 
@@ -57,7 +57,7 @@ EARLY_CORES    ?= 4
 
 ci:
 	make --no-print-directory --jobs 4 --keep-going --output-sync=line \
-	  ci-function ci-constraints ci-floorplan ci-early
+	  ci-function ci-place ci-constraints ci-floorplan ci-early
 
 # One run for all function checks, so that lock and design run once. It runs
 # at a lower priority because the flow sets the time of make ci, and the
@@ -66,13 +66,19 @@ ci-function:
 	@$(CI_JOB) function nice -n 10 $(SIGNOFF) run $(CONFIG) -j $(FUNCTION_CORES) \
 	  --only lock,design,bench,mutants,coverage --out build/signoff-function
 
-ci-constraints: global-place
+# The flow runs in a make of its own, without the jobserver of make ci, as it
+# does under make signoff. The synthesis rule of ORFS names two targets, and
+# under -j make ran Yosys twice at once into the same files.
+ci-place:
+	@$(CI_JOB) place env -u MAKEFLAGS -u MFLAGS make --no-print-directory global-place
+
+ci-constraints: ci-place
 	@$(CI_JOB) constraints make --no-print-directory ci-checks
 
-ci-floorplan: global-place
+ci-floorplan: ci-place
 	@$(CI_JOB) floorplan make --no-print-directory check-floorplan CHECK_DB=$(GPL_DB)
 
-ci-early: global-place
+ci-early: ci-place
 	@$(CI_JOB) early $(SIGNOFF) run $(CONFIG) -j $(EARLY_CORES) --early $(GPL_DB)
 
 early: global-place
