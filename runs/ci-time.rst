@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. ci-time.rst : clean CI run time, before and after
+.. ===========================================================================
+
+===============================
+ci-time: clean run of .ci/run
+===============================
+
+1 Cause
+=======
+
+A clean run of ``.ci/run`` at commit 961efbb, in a fresh clone with an empty
+HOME and no build folder, passed in 3,010 s. ``make ci`` ran its steps one
+after another: a signoff run for lock, design, bench and mutants, a second
+one for coverage, then synthesis, floorplan, scan swap, grid and
+timing-driven global placement, and last the CI checks, the floorplan check
+and the early run. The function checks need nothing from the flow, and only
+the last three steps need the placed database, yet the flow waited 930 s for
+the signoff runs. Synthesis is one Yosys process, and global placement used
+less than two cores on average, so most of the 15 cores stood idle through
+the 1,856 s of synthesis and placement.
+
+No step of that order ran twice. The bench check ran in the first signoff
+run alone, since ``make ci`` never called the bench target, and lock (0 s)
+ran in each signoff run. The mutants check builds and runs the bench again on
+the RTL as Yosys reads it, and coverage builds an instrumented bench of its
+own. Those runs are part of the checks and stay.
+
+2 Fix
+=====
+
+``make ci`` now runs five jobs under ``make -j 4``:
+
+* ``function`` is one signoff run of lock, design, bench, mutants and
+  coverage at 7 cores (``FUNCTION_CORES``) and nice 10, from the start.
+* ``place`` is the flow through global placement, with the stages, scripts,
+  settings and NUM_CORES (8) of ``make signoff``.
+* ``constraints``, ``floorplan`` and ``early`` are the CI checks and the
+  floorplan check at 2 threads each and ``signoff run --early`` at 4 cores
+  (``EARLY_CORES``). They run side by side once ``place`` has passed.
+
+During the flow the pinned counts add up to the 15 cores. Each job writes
+its own log in build/ci, prints one line when it passes, and prints the last
+40 lines of its log and the log's path when it fails. make keeps going after
+a failure and groups output by recipe line, so one failure hides no other and
+the jobs' lines do not mix. ``.ci/run`` exits with 1 and names the log
+folders when ``make ci`` fails.
+
+The first trial of the new order (commit c2e00cf) failed in synthesis. The
+ORFS sub-make joined the jobserver of ``make ci``, and its rule for
+``1_2_yosys.v`` and ``1_2_yosys.sdc``, which names both files as targets,
+started Yosys twice at once into the same results folder. The first copy
+stopped after 95 s on a memory file that the second was writing::
+
+    json.decoder.JSONDecodeError: Expecting property name enclosed in double quotes: line 630838 column 1 (char 18683794)
+    make[3]: *** [/opt/orfs/flow/Makefile:268: do-yosys] Error 1
+
+The ``place`` job now calls make without MAKEFLAGS, so the flow runs one
+stage at a time, as under ``make signoff`` (commit 00ccf58). The netlist
+``1_2_yosys.v`` and the databases ``1_synth.odb``, ``2_1_floorplan.odb``,
+``2_floorplan.odb`` and ``3_1_gpl.odb`` of the run of 00ccf58 have the same
+sha256 as those of the run of 961efbb, and global placement reports a worst
+slack of +241.59 ps and a TNS of 0 in both.
+
+3 Runs
+======
+
+The step times of the two clean runs are given in the following table. The
+rows of 00ccf58 below the function checks form one path, and the function
+checks ran beside it.
+
+====================================  =================  =================
+Step                                  961efbb            00ccf58
+====================================  =================  =================
+signoff function checks               930 s (two runs)   956 s (one run)
+synthesis                             544 s              690 s
+floorplan, scan swap, grid            30 s               40 s
+global placement                      1,312 s            1,670 s
+CI checks                             30 s               36 s
+floorplan check                       6 s                7 s
+signoff run --early                   153 s              203 s
+.ci/run in all                        3,010 s            2,605 s
+====================================  =================  =================
+
+In the run of 961efbb the first signoff run took 676 s and the coverage run
+254 s. Inside the one function run of 00ccf58 bench, coverage and mutants
+took 314 s, 344 s and 953 s side by side. The path of 00ccf58 is the flow
+(2,401 s) and the early run (203 s).
+
+4 Machine load
+==============
+
+Neither run had the machine to itself. Other runs of the project (detailed
+routing, ECO and sign-off sessions) shared its 15 cores and 47 GB, as the
+following table gives from samples taken every minute. The peak memory is
+that of the CI run's own processes, sampled every 5 s.
+
+=========  ===============  ==========================  =============  ==========
+Run        Time             Other runs' CPU             Load average   Own memory
+=========  ===============  ==========================  =============  ==========
+961efbb    17:52 to 18:43   about 800% up to 18:14,     2.4 to 21.5    8.1 GB
+                            then 100 to 700%
+00ccf58    19:11 to 19:55   mostly 700 to 1,300%        5.3 to 16.8    8.1 GB
+=========  ===============  ==========================  =============  ==========
+
+The load shows in the flow, which sets the time. Run signoff-release took
+269 s for synthesis and 795 s for global placement, against 544 s and
+1,312 s in the run of 961efbb and 690 s and 1,670 s in the run of 00ccf58,
+for the same netlist and database. The run of 00ccf58 had the heavier load
+of the two, so its 2,605 s understates the gain. With the stage times of run
+signoff-release (269 s, 17 s and 795 s) and the 203 s of the early run
+above, the path of ``make ci`` comes to about 1,280 s, or 21 minutes. That
+is an estimate, since no clean run found the machine idle.
+
+5 Failing job
+=============
+
+A copy of commit 00ccf58 with one port of constraints/ports.tcl misspelt
+(``credit_ret[*]`` for ``credit_return[*]``) was run through ``.ci/run`` in
+a fresh clone, with an empty HOME and no build folder. ORFS stopped on the
+constraints while it wrote ``1_synth.odb``, and ``.ci/run`` exited with 1
+after 949 s. The last lines of its output were::
+
+    Error: 1_2_yosys.sdc, 24 stoi
+    synth: FAILED after 573 s, see build/flow/logs/synth.log
+    make[2]: *** [flow/flow.mk:39: synth] Error 1
+    place: FAILED with exit 2 after 573 s, see build/ci/place.log
+    make[1]: Target 'ci-constraints' not remade because of errors.
+    make[1]: Target 'ci-floorplan' not remade because of errors.
+    make[1]: Target 'ci-early' not remade because of errors.
+    function: passed in 948 s (SIGNOFF PARTIAL gauley_sch (not signed off): 5 passed), log in build/ci/function.log
+    ci: FAILED after 949 s; job logs in build/ci, flow stage logs in build/flow/logs
+
+The function job ran to its end after the flow had failed, and the checks of
+the placed database were not started. The failed trial of commit c2e00cf in
+section 2 ended the same way, with a non-zero exit and the path of the
+synthesis log.
+
+6 Not checked
+=============
+
+No clean run of either commit ran on an idle machine, so the 20-minute aim
+of CI rests on the estimate of section 4. The function checks were not timed
+at their 7 cores with the machine otherwise idle.
