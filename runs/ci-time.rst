@@ -65,32 +65,34 @@ slack of +241.59 ps and a TNS of 0 in both.
 3 Runs
 ======
 
-The step times of the two clean runs are given in the following table. The
-rows of 00ccf58 below the function checks form one path, and the function
-checks ran beside it.
+The step times of three clean runs are given in the following table. The
+runs of 00ccf58 and 14a1c3c have the same CI scripts (14a1c3c adds this
+record). In them the rows below the function checks form one path, and the
+function checks ran beside it.
 
-====================================  =================  =================
-Step                                  961efbb            00ccf58
-====================================  =================  =================
-signoff function checks               930 s (two runs)   956 s (one run)
-synthesis                             544 s              690 s
-floorplan, scan swap, grid            30 s               40 s
-global placement                      1,312 s            1,670 s
-CI checks                             30 s               36 s
-floorplan check                       6 s                7 s
-signoff run --early                   153 s              203 s
-.ci/run in all                        3,010 s            2,605 s
-====================================  =================  =================
+==========================  ================  ===============  ===============
+Step                        961efbb           00ccf58          14a1c3c
+==========================  ================  ===============  ===============
+signoff function checks     930 s (two runs)  956 s (one run)  796 s (one run)
+synthesis                   544 s             690 s            581 s
+floorplan, scan swap, grid  30 s              40 s             43 s
+global placement            1,312 s           1,670 s          1,527 s
+CI checks                   30 s              36 s             35 s
+floorplan check             6 s               7 s              8 s
+signoff run --early         153 s             203 s            204 s
+.ci/run in all              3,010 s           2,605 s          2,356 s
+==========================  ================  ===============  ===============
 
 In the run of 961efbb the first signoff run took 676 s and the coverage run
-254 s. Inside the one function run of 00ccf58 bench, coverage and mutants
-took 314 s, 344 s and 953 s side by side. The path of 00ccf58 is the flow
-(2,401 s) and the early run (203 s).
+254 s. Inside the one function run of 14a1c3c bench, coverage and mutants
+took 253 s, 274 s and 792 s side by side. The path of 14a1c3c is the flow
+(2,152 s) and the early run (204 s). The three runs gave the same netlist
+and the same placed database.
 
 4 Machine load
 ==============
 
-Neither run had the machine to itself. Other runs of the project (detailed
+No run had the machine to itself. Other runs of the project (detailed
 routing, ECO and sign-off sessions) shared its 15 cores and 47 GB, as the
 following table gives from samples taken every minute. The peak memory is
 that of the CI run's own processes, sampled every 5 s.
@@ -101,25 +103,30 @@ Run        Time             Other runs' CPU             Load average   Own memor
 961efbb    17:52 to 18:43   about 800% up to 18:14,     2.4 to 21.5    8.1 GB
                             then 100 to 700%
 00ccf58    19:11 to 19:55   mostly 700 to 1,300%        5.3 to 16.8    8.1 GB
+14a1c3c    20:47 to 21:27   300 to 1,000% up to 21:01,  2.2 to 14.2    7.9 GB
+                            then 70 to 400%
 =========  ===============  ==========================  =============  ==========
 
-The load shows in the flow, which sets the time. Run signoff-release took
-269 s for synthesis and 795 s for global placement, against 544 s and
-1,312 s in the run of 961efbb and 690 s and 1,670 s in the run of 00ccf58,
-for the same netlist and database. The run of 00ccf58 had the heavier load
-of the two, so its 2,605 s understates the gain. With the stage times of run
-signoff-release (269 s, 17 s and 795 s) and the 203 s of the early run
-above, the path of ``make ci`` comes to about 1,280 s, or 21 minutes. That
-is an estimate, since no clean run found the machine idle.
+The flow sets the time, and its two long stages vary most from run to run.
+Run signoff-release took 269 s for synthesis and 795 s for global placement,
+run route-closure 501 s and 1,547 s, and the runs above 544 to 690 s and
+1,312 to 1,670 s, on the same machine and design. Global placement of 14a1c3c
+took 1,527 s although its own function checks had ended and the other runs
+used at most four cores. With the stage times of run signoff-release (269 s,
+17 s and 795 s) and the 204 s of the early run, the path of ``make ci``
+comes to about 1,280 s, or 21 minutes, on a machine as quiet as that run's.
+That is an estimate. With the stage times measured here it comes to 34 to
+43 minutes.
 
 5 Failing job
 =============
 
 A copy of commit 00ccf58 with one port of constraints/ports.tcl misspelt
 (``credit_ret[*]`` for ``credit_return[*]``) was run through ``.ci/run`` in
-a fresh clone, with an empty HOME and no build folder. ORFS stopped on the
-constraints while it wrote ``1_synth.odb``, and ``.ci/run`` exited with 1
-after 949 s. The last lines of its output were::
+a fresh clone, with an empty HOME and no build folder, while other runs kept
+the load average near 20. ORFS stopped on the constraints while it wrote
+``1_synth.odb``, and ``.ci/run`` exited with 1 after 949 s. The last lines
+of its output were::
 
     Error: 1_2_yosys.sdc, 24 stoi
     synth: FAILED after 573 s, see build/flow/logs/synth.log
@@ -139,6 +146,6 @@ synthesis log.
 6 Not checked
 =============
 
-No clean run of either commit ran on an idle machine, so the 20-minute aim
-of CI rests on the estimate of section 4. The function checks were not timed
-at their 7 cores with the machine otherwise idle.
+No clean run found the machine idle, so the 20-minute aim of CI rests on the
+estimate of section 4. The time of global placement varied by a factor of
+two between runs of the same database, and its cause was not found.

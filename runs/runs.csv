@@ -28,4 +28,4 @@ eco-check,b7861b6,2,signoff,149.0,0.0,4.9,0,0,17811.1,128654,ECO routing checked
 tree-delay,f1c53b0,2,cts,175.8,0.0,5.7,,,,,clock tree legalized before adjustment; 4 of 13 latency-balancing delay buffers ahead of the gates taken out; flops 291.4-342.5 ps at SS (was 287.7-366.3) and skew 51.1 ps; 3260 hold buffers (placement estimates)
 signoff-release,f1c53b0,2,signoff,143.0,0.0,4.4,0,0,17751.7,128014,rebuilt from synthesis in a clean clone (flow 078043c); ECO in two passes (15 cells then 4 delay cells; -2.8 ps hold at FF closed); whole signoff run in func and shift: SIGNOFF PASS with 29 checks; route 4143 s at 39131 MB
 bench-offer-off,4d992cb,2,bench,,,,,,,,release 1.1 patched copy: bench 12 of 12 runs pass; OFFER_OFF at 1 carries 100.13% at 90% uniform unicast in 21 cycles; mutants 30/30 and 19/20 (none drawn in the new logic); coverage 100% lines 98.3% branches
-ci-time,00ccf58,2,global_place,241.6,0.0,,,,,125297,clean .ci/run: 3010 s at 961efbb with its steps in turn and 2605 s at 00ccf58 with the function checks beside the flow; other runs busy on the machine in both; same netlist and 3_1_gpl.odb; about 1280 s estimated on an idle machine
+ci-time,14a1c3c,2,global_place,241.6,0.0,,,,,125297,clean .ci/run: 3010 s at 961efbb with its steps in turn; 2605 s at 00ccf58 and 2356 s at 14a1c3c with the function checks beside the flow; other runs busy on the machine in all three; same netlist and 3_1_gpl.odb; about 1280 s estimated on a quiet machine
