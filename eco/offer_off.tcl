@@ -533,11 +533,23 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 
-# An old cell that loads a new net stays free, since the resizer cannot
-# buffer a net in front of a load that it may not touch (RSZ-3006).
+# The nets that the ECO left as they were may not be touched, nor the old
+# cells, except those that load a changed net: the resizer cannot buffer a
+# net in front of a load that it may not touch (RSZ-3006).
+set changed_pins [net_pins]
+set held_nets {}
 set loads {}
-foreach name $added_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq [dict get $changed_pins $name]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
     dict set loads [[$iterm getInst] getName] 1
   }
 }
@@ -552,6 +564,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 0
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 place_new_cells
 
