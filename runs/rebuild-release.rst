@@ -1,0 +1,62 @@
+.. ===========================================================================
+.. rebuild-release.rst : release 1.0 rebuilt from a clean checkout
+.. ===========================================================================
+
+================================================
+rebuild-release: make signoff on release 1.0
+================================================
+
+1 Build
+=======
+
+Release 1.1 starts from release 1.0's routed database as ``make signoff``
+leaves it, so release 1.0 was rebuilt first. A clean clone of commit f43375e
+(release 1.0, its RTL, bench and flow unchanged) with an empty build folder
+ran one ``make signoff`` from 14:31. The stages below had finished when this
+record was written. The ECO stage, GDS, picture, the whole sign-off run and
+the own checks were still running, and their results are not in this record.
+
+====================  ===========  ============  ===========================
+Stage                 Time         Peak memory   Release 1.0 (run
+                                                 signoff-release)
+====================  ===========  ============  ===========================
+Synthesis             540 s        601 MB        269 s, 601 MB
+Floorplan, scan swap  33 s         553 MB        17 s
+and grid
+Global placement      1,271 s      1,867 MB      795 s, 1,868 MB
+Placement             225 s        1,231 MB      119 s, 1,232 MB
+Scan stitching        29 s         546 MB        14 s
+Clock tree            1,960 s      3,126 MB      1,070 s, 3,113 MB
+Global routing        1,152 s      5,165 MB      613 s, 5,144 MB
+Detailed routing      8,008 s      39,173 MB     4,143 s, 39,131 MB
+Fill                  246 s        2,572 MB      130 s, 2,572 MB
+====================  ===========  ============  ===========================
+
+Every stage took about twice as long as in run signoff-release. Other runs
+shared the machine up to 16:00 (a CI measurement, the bench's mutants and
+coverage, and trials of the ECO script), but detailed routing ran alone for
+most of its time, so this machine is slower.
+
+2 Same results
+==============
+
+At a fixed thread count the flow repeats its results. Every figure that the
+stages print equals the one of run signoff-release, as given below.
+
+=========================================  =====================  ==============
+Figure                                     This run               signoff-release
+=========================================  =====================  ==============
+Global routing, SS setup / hold            +141.9 / +32.0 ps      same
+Global routing, FF setup / hold            +383.1 / +10.0 ps      same
+Detailed routing, violations after the     22,600, 3,690, 2,256   same
+first three passes
+ECO, extracted before it, SS setup / hold  +142.7 / +4.7 ps       same
+ECO, extracted before it, FF hold          -3.7 ps                same
+ECO, slew misses before it                 5 pins                 same
+ECO pass 1, repair                         15 cells, 29 nets      same
+ECO pass 1, check of round 1               3 misses, 3 nets       same
+                                           released
+=========================================  =====================  ==============
+
+The release's layout database had sha256 bc629b39...bfde9de (hand-off
+manifest). The rebuilt one is compared with it once the ECO stage has ended.
