@@ -80,10 +80,42 @@ table.
 
 ## Closed and open
 
-The block is signed off: run signoff-release ended in SIGNOFF PASS. Of the
-project's own checks, scan shift, four-state reset, clock tree, hold buffers, SLVT share and floorplan all pass on its layout.
+Release 1.0 is signed off: run signoff-release ended in SIGNOFF PASS. Of the
+project's own checks, scan shift, four-state reset, clock tree, hold buffers,
+SLVT share and floorplan all pass on its layout.
 
-Closed since run signoff-closure:
+Release 1.1 is open. Done and committed (figures from commit 0f60013 and the
+runs named):
+
+* The change, its place and its estimate in the specification (section 14),
+  the interface (sections 5.4, 9.2 and 9.5), and a review of the patch that
+  found no fault in the RTL and four in the documents, now fixed
+  (design review, section 5).
+* The patch with the model and bench changes: all twelve runs pass on the
+  patched copy; with OFFER_OFF at 1 the 90% uniform unicast load is carried
+  at 100.13% in 21 cycles, and no cell is scheduled by an offer; mutants 30 of
+  30 and 19 of 20, coverage 100% of lines and 98.3% of branches; none of the
+  50 drawn mutants fell in the new logic, so the new checks were also seen
+  failing on three hand changes (run record bench-offer-off).
+* The ECO script and its make targets, tried on three databases of the
+  rebuild: the added logic is proved equal to the patched synthesis, and the
+  trial on the filled database added 89 cells and changed 171 nets (run
+  record eco-offer-off-trial).
+* Release 1.0 rebuilt by `make signoff` in a clean clone: every stage figure
+  so far equals run signoff-release (run record rebuild-release).
+
+Open for release 1.1:
+
+* The ECO has not run on release 1.0's final database, so there is no
+  release 1.1 layout, no sign-off run of `signoff/gauley_sch-offer_off.toml`
+  (whole or `--release`), no own checks on it, no hand-off of it and no
+  committed ECO picture. The rebuild of release 1.0 took about twice the
+  stage times of run signoff-release on this machine and had not reached
+  the end of its ECO stage.
+* The sha256 or sign-off figures of the rebuilt release 1.0 database against
+  release 1.0's are not yet compared.
+
+Closed for release 1.0 since run signoff-closure:
 
 * The ECO's routing is checked against the held wiring after each round by
   the router's checker, tile by tile, and held nets in a miss are routed
