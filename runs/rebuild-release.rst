@@ -12,9 +12,10 @@ rebuild-release: make signoff on release 1.0
 Release 1.1 starts from release 1.0's routed database as ``make signoff``
 leaves it, so release 1.0 was rebuilt first. A clean clone of commit f43375e
 (release 1.0, its RTL, bench and flow unchanged) with an empty build folder
-ran one ``make signoff`` from 14:31. The stages below had finished when this
-record was written. The ECO stage, GDS, picture, the whole sign-off run and
-the own checks were still running, and their results are not in this record.
+ran one ``make signoff`` from 14:31. The stages below, the ECO stage's two
+passes and the GDS had finished when this record was written. The whole
+sign-off run and the own checks were still running, and their results are
+not in this record.
 
 ====================  ===========  ============  ===========================
 Stage                 Time         Peak memory   Release 1.0 (run
@@ -56,7 +57,14 @@ ECO, slew misses before it                 5 pins                 same
 ECO pass 1, repair                         15 cells, 29 nets      same
 ECO pass 1, check of round 1               3 misses, 3 nets       same
                                            released
+ECO pass 1, after it, SS / FF hold         +6.1 / -1.2 ps         same
+ECO pass 2, repair                         4 cells, 6 nets        same
 =========================================  =====================  ==============
 
-The release's layout database had sha256 bc629b39...bfde9de (hand-off
-manifest). The rebuilt one is compared with it once the ECO stage has ended.
+The rebuilt layout database is release 1.0's, byte for byte. Its sha256 is the
+one that the hand-off manifest of release 1.0 records::
+
+    bc629b392548f33c034bc0686bb5311a571947da16db0471cfd3dfd71bfde9de  build/backend/6_final.odb
+
+The ECO stage ran both of its passes under this one ``make`` (release 1.0's
+second pass had been run by hand), and gave the same database.

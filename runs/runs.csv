@@ -28,5 +28,5 @@ eco-check,b7861b6,2,signoff,149.0,0.0,4.9,0,0,17811.1,128654,ECO routing checked
 tree-delay,f1c53b0,2,cts,175.8,0.0,5.7,,,,,clock tree legalized before adjustment; 4 of 13 latency-balancing delay buffers ahead of the gates taken out; flops 291.4-342.5 ps at SS (was 287.7-366.3) and skew 51.1 ps; 3260 hold buffers (placement estimates)
 signoff-release,f1c53b0,2,signoff,143.0,0.0,4.4,0,0,17751.7,128014,rebuilt from synthesis in a clean clone (flow 078043c); ECO in two passes (15 cells then 4 delay cells; -2.8 ps hold at FF closed); whole signoff run in func and shift: SIGNOFF PASS with 29 checks; route 4143 s at 39131 MB
 bench-offer-off,4d992cb,2,bench,,,,,,,,release 1.1 patched copy: bench 12 of 12 runs pass; OFFER_OFF at 1 carries 100.13% at 90% uniform unicast in 21 cycles; mutants 30/30 and 19/20 (none drawn in the new logic); coverage 100% lines 98.3% branches
-rebuild-release,f1c53b0,2,eco,141.9,0.0,10.0,0,0,,,make signoff in a clean clone of commit f43375e; every stage figure equal to signoff-release (detailed routing 22600/3690/2256 violations); about twice the stage times (route 8008 s at 39173 MB); ECO stage and sign-off still running at the record
+rebuild-release,f1c53b0,2,gds,143.0,0.0,5.3,0,0,,,make signoff in a clean clone of commit f43375e; every stage figure equal to signoff-release; 6_final.odb sha256 equal to release 1.0 (bc629b39); about twice the stage times (route 8008 s at 39173 MB); whole sign-off run not ended at the record
 eco-offer-off-trial,8844b37,2,eco,142.7,0.0,-3.7,,1,,,ECO script on the rebuild's filled database (not a release): 84 cells of the change plus 5 enable buffers; 171 nets rerouted; routing round 1 2203 s at 14067 MB with one M2 short released into round 2; slack figures are the start database's

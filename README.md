@@ -101,8 +101,11 @@ runs named):
   rebuild: the added logic is proved equal to the patched synthesis, and the
   trial on the filled database added 89 cells and changed 171 nets (run
   record eco-offer-off-trial).
-* Release 1.0 rebuilt by `make signoff` in a clean clone: every stage figure
-  so far equals run signoff-release (run record rebuild-release).
+* Release 1.0 rebuilt by one `make signoff` in a clean clone of commit
+  f43375e with an empty build folder: every stage figure equals run
+  signoff-release, and the routed database has release 1.0's sha256,
+  bc629b39...bfde9de (run record rebuild-release). Its whole sign-off run
+  had not ended when this was written.
 
 Open for release 1.1:
 
@@ -112,8 +115,6 @@ Open for release 1.1:
   committed ECO picture. The rebuild of release 1.0 took about twice the
   stage times of run signoff-release on this machine and had not reached
   the end of its ECO stage.
-* The sha256 or sign-off figures of the rebuilt release 1.0 database against
-  release 1.0's are not yet compared.
 
 Closed for release 1.0 since run signoff-closure:
 
