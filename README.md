@@ -187,6 +187,13 @@ runs its timing, model and SDC sessions side by side (`HANDOFF_JOBS`); on the
 release layout it took 22 minutes at 3 jobs, every hand-off check passed, and
 its reports, insertion-delay file and manifest are committed in `handoff/`.
 
-`.ci/run` installs what it needs and calls `make ci`. A run of `.ci/run` in a
-fresh clone of commit 3449b73, with an empty HOME and no build folder, passed
-in 40 minutes, most of it synthesis and timing-driven global placement.
+`.ci/run` installs what it needs and calls `make ci`, which runs the
+function checks (lock, design, bench, mutants, coverage) beside the flow and
+then the checks of the placed database side by side, each job with its own
+log under build/ci. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
+with an empty HOME and no build folder, passed in 39 minutes (2,356 s) while
+other runs shared the machine, where commit 961efbb took 50 minutes (3,010 s)
+under a similar load (run record ci-time). Synthesis and global placement set
+that time. The target of about 20 minutes has not been shown on this machine:
+by the stage times of run signoff-release a quiet machine would take about 21
+minutes, which is an estimate, not a measurement.
