@@ -523,6 +523,24 @@ proc place_new_cells {} {
 remove_fillers
 place_new_cells
 
+# Nets whose pins the logic changed lose their wires before global routing.
+# The global router leaves a net that still has wires without a new guide,
+# and the nets routed in release 1.0's own ECO carry no guide of their own, so
+# on release 1.0's final database 82 changed nets (cm_blocked among them)
+# reached the detailed router without guides and were not routed.
+set logic_pins [net_pins]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [dict get $logic_pins $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # The resizer works on the new nets alone: release 1.0's cells may not be
 # resized, removed or moved. Its estimates of the new nets come from global
 # routes, and every other net keeps its extracted parasitics.
@@ -614,6 +632,11 @@ foreach corner {ss ff} {
 record "  [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# Every net to route must have global routes, or the detailed router skips it
+source eco/check_guides.tcl
+check_guides $rerouted
+
 write_db $layout_dir/6_2_eco.odb
 set flag [open $layout_dir/eco_needed w]
 puts $flag 1
