@@ -143,9 +143,79 @@ the placed database were not started. The failed trial of commit c2e00cf in
 section 2 ended the same way, with a non-zero exit and the path of the
 synthesis log.
 
-6 Not checked
-=============
+6 Where the path's time goes
+============================
 
-No clean run found the machine idle, so the 20-minute aim of CI rests on the
-estimate of section 4. The time of global placement varied by a factor of
-two between runs of the same database, and its cause was not found.
+The two long stages of the path were timed step by step on the databases of
+the release 1.0 rebuild (run record rebuild-release), in a scratch folder,
+with the stage's own script and settings.
+
+Global placement (run gpl-profile) ran ``flow/global_place.tcl`` on
+``2_floorplan.odb`` at 8 threads, with every output line stamped with the
+time, while the ECO of release 1.1 used six other cores. It took 1,273 s and
+1,869 MB and wrote a ``3_1_gpl.odb`` with the same sha256 as the rebuild's
+(e13f2a28...23abccfd), so the stamps did not change the work. The steps were:
+
+=============================================  ========
+Step                                           Time
+=============================================  ========
+Read and buffer removal                        7 s
+Initial placement                              18 s
+Nesterov placement up to iteration 276         36 s
+Timing-driven iteration 1: timing set-up       50 s
+Timing-driven iteration 1: ``repair_design``   520 s
+Timing-driven iteration 1: buffer clean-up     76 s
+Nesterov placement and routability iteration   22 s
+Timing-driven iteration 2: timing set-up       49 s
+Timing-driven iteration 2: ``repair_design``   363 s
+Timing-driven iteration 2: buffer clean-up     76 s
+Nesterov placement to the end (iteration 443)  23 s
+Parasitics, report and write                   33 s
+=============================================  ========
+
+The two ``repair_design`` calls inside timing-driven placement take 883 s,
+69% of the stage, and print one line at their start and one at their end
+(819 slew, 128 capacitance and 241 long-wire misses in the first call, 109
+and 206 in the second).
+
+The same stage was then run at one thread (run gpl-profile-1), beside the
+ECO's router at six. It took 1,347 s, with 1,344 s of user time, and wrote
+the same ``3_1_gpl.odb`` (sha256 e13f2a28...23abccfd). Its two
+``repair_design`` calls took 535 s and 381 s, and the Nesterov steps up to
+iteration 276 took 48 s against 36 s. Seven more threads save 74 s of the
+1,347: the stage is one thread's work nearly throughout. Synthesis is one
+Yosys process as well: in the rebuild its main script took 506 s, of which
+ABC took 245 s, at 103% of one core.
+
+The stage times of run signoff-release (synthesis 269 s, global placement
+795 s) were measured on the same kind of machine at another time. Global
+placement here took 1,273 s for the same work with six cores busy beside
+it, where run signoff-release took 795 s.
+
+7 What is not reached
+=====================
+
+About 20 minutes is not reached. The path of ``make ci`` is synthesis, the
+floorplan steps, global placement and the early run, one after another,
+since each needs the one before. With the times of the rebuild and run
+gpl-profile (synthesis about 510 s, floorplan steps 30 to 43 s, global
+placement 1,273 s, early run 204 s) it comes to about 2,020 s, 34 minutes; with those of run
+signoff-release, about 1,285 s. Of it, 1,389 s are the Yosys script and the two
+``repair_design`` calls, and the whole of global placement gains 74 s from
+eight threads against one (section 6), so more threads or more jobs side by
+side do not shorten the path.
+
+Shortening those steps means changing the flow's settings (timing-driven
+placement, the synthesis script), and the CI flow is the flow of ``make
+signoff`` up to global placement. Release 1.0 is rebuilt by ``make
+signoff`` with that flow unchanged, and release 1.1 is an ECO on the
+database it rebuilds, so those settings stay as they are. Running the early
+run on the floorplan database, beside placement, would drop its tap check of
+placed cells, so it stays after placement.
+
+No clean run found the machine idle, and no clean run of ``.ci/run`` was
+made after commit 14a1c3c. The time of global placement varied by a factor
+of two between runs of the same database (section 4); the profile shows
+that most of it is spent in the two ``repair_design`` calls, but why the
+same work took 795 s in one run and 1,273 to 1,670 s in others was not
+found.

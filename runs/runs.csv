@@ -31,3 +31,5 @@ bench-offer-off,4d992cb,2,bench,,,,,,,,release 1.1 patched copy: bench 12 of 12 
 rebuild-release,f1c53b0,2,gds,143.0,0.0,5.3,0,0,,,make signoff in a clean clone of commit f43375e; every stage figure equal to signoff-release; 6_final.odb sha256 equal to release 1.0 (bc629b39); about twice the stage times (route 8008 s at 39173 MB); whole sign-off run not ended at the record
 eco-offer-off-trial,8844b37,2,eco,142.7,0.0,-3.7,,1,,,ECO script on the rebuild's filled database (not a release): 84 cells of the change plus 5 enable buffers; 171 nets rerouted; routing round 1 2203 s at 14067 MB with one M2 short released into round 2; slack figures are the start database's
 ci-time,14a1c3c,2,global_place,241.6,0.0,,,,,125297,clean .ci/run: 3010 s at 961efbb with its steps in turn; 2605 s at 00ccf58 and 2356 s at 14a1c3c with the function checks beside the flow; other runs busy on the machine in all three; same netlist and 3_1_gpl.odb; about 1280 s estimated on a quiet machine
+gpl-profile,f1c53b0,2,global_place,241.6,0.0,,,,,,global placement of the rebuild's floorplan at 8 threads with time-stamped lines: 1273 s at 1869 MB; the two repair_design calls of timing-driven placement 520 s and 363 s; same 3_1_gpl.odb sha256 as the rebuild
+gpl-profile-1,f1c53b0,2,global_place,241.6,0.0,,,,,,same stage at 1 thread: 1347 s (1344 s user); repair_design 535 s and 381 s; same 3_1_gpl.odb sha256; 8 threads save 74 s
