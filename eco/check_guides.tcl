@@ -1,9 +1,10 @@
 # ============================================================================
-# check_guides.tcl : every net that the ECO routes has global routes
+# check_guides.tcl : every net that the ECO may route has global routes
 # ============================================================================
 # The detailed router routes a net only along its guides, and a net without
 # guides is left without wires. check_guides stops with an error naming the
-# nets of NAMES that connect two pins or more and have no guide.
+# nets of NAMES that connect two pins or more and have no guide. The ECO
+# gives it every signal net, since a routing round may release any held net.
 #
 # Standalone, on a written database:
 #   env CHECK_DB=build/eco/layout/6_2_eco.odb \
@@ -28,9 +29,9 @@ proc check_guides {names} {
     }
   }
   if {[llength $missing]} {
-    error "check_guides: [llength $missing] of $checked nets to route have no global route: [lrange $missing 0 4]"
+    error "check_guides: [llength $missing] of $checked nets have no global route: [lrange $missing 0 4]"
   }
-  puts "check_guides: all $checked nets to route have global routes"
+  puts "check_guides: all $checked nets have global routes"
 }
 
 if {[info exists ::env(CHECK_DB)]} {

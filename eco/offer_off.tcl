@@ -544,7 +544,25 @@ foreach net [$block getNets] {
 # The resizer works on the new nets alone: release 1.0's cells may not be
 # resized, removed or moved. Its estimates of the new nets come from global
 # routes, and every other net keeps its extracted parasitics.
+#
+# Release 1.0's own ECO leaves its held nets without guides, and a routing
+# round that releases a held net routes it along its guides only: in the
+# second attempt of run eco-offer-off the released net was left without
+# wires. So every net is routed globally here with its wires set aside, and
+# gets guides, and the wires go back afterwards.
+set set_aside {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    dict set set_aside [$net getName] $wire
+    $wire detach
+  }
+}
 global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
+dict for {name wire} $set_aside {
+  $wire attach [$block findNet $name]
+}
+unset set_aside
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $start_spef
@@ -633,9 +651,16 @@ record "  [sta::max_slew_violation_count] pins over the slew limit, [sta::max_ca
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-# Every net to route must have global routes, or the detailed router skips it
+# Every net to route, and every net that a routing round may release, must
+# have global routes, or the detailed router leaves it without wires
 source eco/check_guides.tcl
-check_guides $rerouted
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    lappend signal_nets [$net getName]
+  }
+}
+check_guides $signal_nets
 
 write_db $layout_dir/6_2_eco.odb
 set flag [open $layout_dir/eco_needed w]
