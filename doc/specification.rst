@@ -618,10 +618,13 @@ which they are inserted and hang on the nearest leaf of the clock tree.
 --------------------------
 
 The ECO starts from release 1.0's routed database as ``make signoff`` leaves
-it. It adds the cells by script, places them with every cell of release 1.0
-locked, removes fill cells only where a new cell lands, repairs on extracted
-parasitics with buffers on the new nets alone, and routes only the changed
-nets with all other wiring held. Its sign-off configuration has the same
+it. It adds the cells by script, takes the fill cells out, places the new
+cells with every cell of release 1.0 locked, repairs on extracted parasitics
+with buffers on the new nets alone, and routes only the changed nets with all
+other wiring held; the fill cells go back into every site that no new cell
+took. Every net is first routed globally with its wires set aside, so that a
+held net that a routing round releases has guides to be routed along (run
+record eco-offer-off). Its sign-off configuration has the same
 limits as release 1.0, a ``[frozen]`` section that holds placement, pins, pin
 order and outline against the start database, and these goals.
 

@@ -194,6 +194,14 @@ log under build/ci. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
 with an empty HOME and no build folder, passed in 39 minutes (2,356 s) while
 other runs shared the machine, where commit 961efbb took 50 minutes (3,010 s)
 under a similar load (run record ci-time). Synthesis and global placement set
-that time. The target of about 20 minutes has not been shown on this machine:
-by the stage times of run signoff-release a quiet machine would take about 21
-minutes, which is an estimate, not a measurement.
+that time, and both are one thread's work: global placement of the release
+database took 1,273 s at 8 threads and 1,347 s at 1 thread, with the same
+placed database, and 883 s of it are the two `repair_design` calls of
+timing-driven placement (runs gpl-profile and gpl-profile-1). The path of
+`make ci` (synthesis, floorplan steps, global placement, early run) comes to
+about 34 minutes with the stage times measured in this session, and to about
+21 with those of run signoff-release. **About 20 minutes is not reached**:
+it would take other settings of synthesis or placement, and the CI flow is
+the flow of `make signoff`, which stays as it is so that `make signoff`
+rebuilds release 1.0 and release 1.1's ECO starts from that database. No
+clean `.ci/run` was made after commit 14a1c3c.
