@@ -62,7 +62,7 @@ ECO_ROUTE_ENV = BACKEND_DIR=$(ECO_LAYOUT) ECO_PASS=1 ECO_ROUNDS=$(ECO_ROUNDS) DR
 eco-layout: eco
 	@test -f $(JEMALLOC) || { echo "eco-layout: $(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	@mkdir -p $(ECO_LAYOUT)
-	$(call backend_stage,eco_logic,$(ECO_LAYOUT)/6_2_eco.odb,$(ECO_START_ODB) $(BACKEND_DIR)/eco_after.spef $(BACKEND_DIR)/scan_chains.txt eco/offer_off.tcl eco/check_guides.tcl $(BACKEND_SDC_FILES),env ECO_LAYOUT=$(ECO_LAYOUT) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) eco/offer_off.tcl)
+	$(call backend_stage,eco_logic,$(ECO_LAYOUT)/6_2_eco.odb,$(ECO_START_ODB) $(BACKEND_DIR)/eco_after.spef $(BACKEND_DIR)/scan_chains.txt eco/offer_off.tcl eco/check_guides.tcl eco/held_over_new.tcl $(BACKEND_SDC_FILES),env ECO_LAYOUT=$(ECO_LAYOUT) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) eco/offer_off.tcl)
 	$(call backend_stage,eco_route,$(ECO_LAYOUT)/6_final.odb,$(ECO_LAYOUT)/6_2_eco.odb flow/eco.tcl,rm -f $(ECO_LAYOUT)/eco_release.txt; for round in $$(seq 1 $(ECO_ROUNDS)); do env $(ROUTER_ENV) $(ECO_ROUTE_ENV) ECO_STEP=route ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/route_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; if [ $$status -eq 0 ]; then env $(ECO_ROUTE_ENV) ECO_STEP=check ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/check_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; fi; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; env $(ECO_ROUTE_ENV) ECO_STEP=after /usr/bin/time -o $(ECO_LAYOUT)/after.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------

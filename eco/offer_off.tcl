@@ -639,6 +639,23 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
+# Held wires over the new cells would short their pins or internal shapes,
+# and no check of the routing rounds sees a held wire over a cell's own
+# shapes: those nets lose their wires and are routed with the changed ones
+source eco/held_over_new.tcl
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+set over [held_over_new $new_cells $rerouted]
+foreach name $over {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  lappend rerouted $name
+}
+record "Held nets over the new cells, routed again: [llength $over] ([join $over {, }])"
+
 set list [open $report_dir/eco_nets.txt w]
 puts $list [join $rerouted \n]
 close $list
