@@ -430,3 +430,34 @@ record of one run, and every table names its run. They are refreshed by
 running the script again on a new run (section 2.2).
 
 .. include:: integration_figures.rst
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 is an ECO on release 1.0's routed layout (Gauley-SCH
+specification, section 14). It is not signed off yet (Gauley-SCH release
+notes, section 7), and the views and figures of sections 2 and 10 are still
+those of release 1.0. For the chip it changes the items below.
+
+===============================  ===============================================
+Item                             Change
+===============================  ===============================================
+Register map                     CTRL (0x000) bit 1, OFFER_OFF, read-write,
+                                 reset value 0 (Gauley-SCH interface, sections
+                                 9.2 and 9.5). Writes of 0x1 to CTRL, as in
+                                 release 1.0, leave it at 0. Bits 31:2 stay
+                                 reserved and read as zero
+Start sequence                   Section 7: 0x1 starts the block with the offer
+                                 round, 0x3 without it
+Ports, pins, outline, supplies   None: pins, pin order and outline are those of
+                                 release 1.0, checked by the sign-off's frozen
+                                 check against release 1.0's database
+Scan                             Two more scan flops: chain 13 and chain 11 are
+                                 one flop longer each
+Views                            All views are written again from the ECO's
+                                 layout; the abstract's pins and obstructions
+                                 follow the same outline
+===============================  ===============================================
+
+The figures of release 1.1 will replace those of section 10 once a release
+1.1 layout is signed off and handed off.

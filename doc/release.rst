@@ -1,10 +1,13 @@
 .. ===========================================================================
-.. release.rst : release 1.0 of Gauley-SCH
+.. release.rst : releases 1.0 and 1.1 of Gauley-SCH
 .. ===========================================================================
 
-=======================
-Gauley-SCH release 1.0
-=======================
+=============================
+Gauley-SCH release notes
+=============================
+
+Sections 1 to 6 are the notes of release 1.0, and section 7 those of release
+1.1, an ECO on release 1.0's layout.
 
 1 Release
 =========
@@ -140,3 +143,81 @@ results of the own checks to ``build/backend/own_checks.txt``, and
 ``make handoff`` must follow on the same layout, because it refuses parasitics
 from a sign-off run that read another database or GDS. The last command writes
 the figures of the integration notes, section 10, from that run.
+
+7 Release 1.1
+=============
+
+7.1 Change
+----------
+
+Release 1.1 adds CTRL bit 1, OFFER_OFF, read-write with reset value 0. While
+it is 1 the link-offer round makes no offer, and a slot's schedule is that of
+the three request-grant-accept rounds alone. The bit is copied at each slot's
+snapshot, so a write takes effect from the next snapshot and never splits a
+slot, and CTRL reads back the written value at once (Gauley-SCH interface,
+sections 5.4, 9.2 and 9.5; Gauley-SCH specification, section 14). No port,
+pin, outline or other register changes. The throughput and latency targets
+apply with the bit at 0, its reset value.
+
+7.2 How it is built
+-------------------
+
+Release 1.1 is an ECO on release 1.0's routed database, by the rules for a
+change after sign-off: release 1.0's RTL, bench and flow scripts are
+unchanged, and ``make signoff`` still rebuilds release 1.0 byte for byte (run
+record rebuild-release).
+
+=====================================  ==============================================
+Part                                   Where
+=====================================  ==============================================
+RTL, reference model and bench change  ``eco/offer_off.patch``, applied by make to a
+                                       copy in ``build/eco/src``
+Synthesis of the patched copy          ``make eco-synth``, release 1.0's settings;
+                                       the reference for equivalence
+ECO script                             ``eco/offer_off.tcl`` and
+                                       ``eco/check_guides.tcl``; routing rounds by
+                                       release 1.0's ``flow/eco.tcl``
+Make targets                           ``eco/eco.mk``
+Sign-off configuration                 ``signoff/gauley_sch-offer_off.toml``: the
+                                       same limits, ``[frozen]`` against release
+                                       1.0's database, and three goals
+=====================================  ==============================================
+
+The commands are::
+
+    make signoff                                      # release 1.0
+    make release-1.1 SIGNOFF_FLAGS=--record           # ECO, GDS, picture, sign-off, own checks
+    make handoff HANDOFF_RUN=NAME                     # views of release 1.1
+    scripts/write_integration_figures.py NAME --report build/signoff/gauley_sch-offer_off/report.json \
+        --chains build/eco/layout/scan_chains.txt
+
+``make handoff HANDOFF_RELEASE=1.0`` still gives the views of release 1.0.
+
+7.3 Verdict and figures
+-----------------------
+
+Release 1.1 is not signed off. The ECO of the third attempt (run record
+eco-offer-off) added 89 cells and changed 171 nets, and its whole sign-off
+run (run record signoff-offer-off) passed equivalence with the patched
+synthesis, the frozen check, the bench, slack and DRC, but failed LVS with two
+shorts between held wires of release 1.0 and the internal M2 of the two new
+scan flops. The fix is in ``eco/held_over_new.tcl``; the figures of a passing
+layout will be given here, with its run.
+
+7.4 Known limitations
+---------------------
+
+The limits of section 4 and of the Gauley-SCH integration notes, section 9,
+hold for release 1.1 as well. Besides:
+
+* The ECO's routing rounds run up to ``ECO_ROUNDS`` (4) rounds; the third
+  attempt needed all four, as each round's rerouted nets met new held
+  neighbours (run record eco-offer-off).
+
+7.5 Open items
+--------------
+
+* LVS of the ECO layout (two shorts), with the fix committed and its ECO run
+  not ended.
+* On a passing layout: the recorded whole run, the ``--release`` run, the own
+  checks, the hand-off of release 1.1 and its integration figures.

@@ -68,3 +68,19 @@ one that the hand-off manifest of release 1.0 records::
 
 The ECO stage ran both of its passes under this one ``make`` (release 1.0's
 second pass had been run by hand), and gave the same database.
+
+3 Sign-off run and own checks
+=============================
+
+The whole sign-off run that ``make signoff`` started on the rebuilt layout
+was stopped with every other run when the working session ended, before it
+had ended; it was not run again. Of the own checks, scan shift and four-state
+reset had passed (16 chains, 18,653 flops, every chain shifting at its
+stitched length) and the others had not run. Since the layout database is
+release 1.0's byte for byte, its sign-off is that of run signoff-release.
+The GDS streamed from it has the sha256 951dc65f...725d419c.
+
+The ECO of release 1.1 then ran on this build folder from a checkout of the
+project's later commits, in which every stage of ``make signoff`` kept its
+output because the sha256 of its inputs had not changed (run record
+eco-offer-off, section 1).

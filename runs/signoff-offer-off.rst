@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. signoff-offer-off.rst : sign-off of the release 1.1 layout
+.. ===========================================================================
+
+==============================================
+signoff-offer-off: sign-off of release 1.1
+==============================================
+
+1 Runs
+======
+
+The layout of the third ECO attempt (run record eco-offer-off, section 4) was
+judged by ``make release-1.1 PICTURE_RUN=eco-offer-off SIGNOFF_FLAGS="--record
+-j 6"`` at commit a1d5df8 (the whole run of ``signoff/gauley_sch-offer_off.toml``
+in ``func`` and ``shift``, then the own checks), from 02:08. Ten minutes after
+it started, ``signoff run signoff/gauley_sch-offer_off.toml --release -j 4
+--out build/signoff-release-1.1`` ran beside it on the same layout.
+
+2 Result
+========
+
+Every check that had reported when this record was written passed except
+LVS, in both runs::
+
+    PASS  equiv        6 of 6 items passed, 385 s
+    PASS  frozen       4 of 4 items passed, 774 s
+    PASS  bench        15 of 15 items passed, 793 s
+    ...
+    FAIL  lvs          6 of 7 items passed, 1820 s
+            fail shorts: 2 shorts: owner_valid[38] to the inside of u_ahb_regs/offer_off_slot$_SDFFE_PP0P_, the inside of u_ahb_regs/offer_off$_SDFFE_PP0P_ to u_ahb_regs/_0209_
+    ...
+    PASS  drc          3 of 3 items passed, 3343 s
+    PASS  slack        36 of 36 items passed, 2585 s
+
+The equivalence check proved the ECO's netlist equal to the patched
+synthesis (with ``scan_en`` at 0), and the frozen check found release 1.0's
+placement, pins, pin order and outline unchanged.
+
+So release 1.1 is **not signed off**. The two shorts are held wires of
+release 1.0 on M2 that run over the two new scan flops, whose master
+(SDFHx1) has M2 shapes of its own. The ECO placed the flops in free sites
+without looking at the wiring above them; the router judges only the nets
+that it routes, and the ECO's check of each round counts only markers
+between a routed net and a held one, so a held wire over a cell's internal
+shapes passed both.
+
+3 Fix
+=====
+
+Commit 9593921 adds ``eco/held_over_new.tcl``: after placement the ECO finds
+the held nets with a wire or via enclosure over a new cell on M1, or on M2
+where the cell's master has M2 shapes, takes their wires away and routes
+them with the changed nets. On the third attempt's final database it names
+six nets, the two of the LVS shorts among them, and exits with 1::
+
+    held_over_new: 6 held nets over 89 new cells: {owner_valid\[38\]} u_ahb_regs/_0209_ u_ahb_regs/_0898_ clknet_port_reg_0_11111520 u_sched_out/net7266 u_sched_out/_0376_
+
+The fourth attempt of the ECO with this fix started at 03:10 and had not
+ended when this record was written.

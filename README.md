@@ -18,6 +18,13 @@ the supply straps, and a window of the real geometry. The placement by unit is
 runs/place-release.png and the global-routing congestion map
 runs/route-release-congestion.png.
 
+## Releases
+
+| Release | Commit | Command | Verdict |
+|---|---|---|---|
+| 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
+| 1.1 | not released; ECO scripts at 9593921 | `make signoff`, then `make release-1.1 SIGNOFF_FLAGS=--record` | **not signed off**: the whole run of the third ECO attempt failed LVS with two shorts (run signoff-offer-off); the fix is committed and its ECO run had not ended |
+
 ## Release 1.0
 
 Release 1.0 is the layout of run signoff-release: the RTL of commit f1c53b0
@@ -46,11 +53,21 @@ section and its own goals (at most 100 cells added and 190 nets rerouted,
 setup slack at SS of at least +118 ps).
 
     make signoff        # release 1.0, as before
-    make release-1.1    # ECO on release 1.0's database, sign-off and own checks
+    make release-1.1    # ECO on release 1.0's database, GDS, picture, sign-off and own checks
 
-Release 1.1 is not built yet: no release 1.1 layout has been signed off, and
-the target has not been run on the rebuilt release 1.0 database. What stands
-is given under "Closed and open".
+![ECO cells of the third attempt, run eco-offer-off](runs/eco-offer-off.png)
+
+The ECO ran on release 1.0's final database three times (run record
+eco-offer-off). The first two attempts stopped in routing on nets without
+global routes; the third added 89 cells (84 of the change and 5 repair
+buffers), changed 171 nets and released 28 held ones over four routing
+rounds, in 7,742 s at 14,445 MB, with +143.1 ps setup at SS and +5.3 ps hold
+at FF on its own extraction. Its sign-off (run record signoff-offer-off)
+passed equivalence with the patched synthesis, the frozen check, the bench,
+slack and DRC, and **failed LVS**: two held M2 wires of release 1.0 run over
+the internal M2 of the two new scan flops. The ECO now routes again every
+held net with wires over a new cell (commit 9593921); the ECO run with that
+fix had not ended at the time of this commit.
 
 ## Targets and results
 
@@ -84,8 +101,8 @@ Release 1.0 is signed off: run signoff-release ended in SIGNOFF PASS. Of the
 project's own checks, scan shift, four-state reset, clock tree, hold buffers,
 SLVT share and floorplan all pass on its layout.
 
-Release 1.1 is open. Done and committed (figures from commit 0f60013 and the
-runs named):
+Release 1.1 is open. Done and committed (figures from the runs named; the
+ECO and sign-off figures from commits a1d5df8 and 9593921):
 
 * The change, its place and its estimate in the specification (section 14),
   the interface (sections 5.4, 9.2 and 9.5), and a review of the patch that
@@ -105,16 +122,30 @@ runs named):
   f43375e with an empty build folder: every stage figure equals run
   signoff-release, and the routed database has release 1.0's sha256,
   bc629b39...bfde9de (run record rebuild-release). Its whole sign-off run
-  had not ended when this was written.
+  was stopped at the end of a working session and not run again; the
+  identical database stands for it.
+* The ECO on that database (run record eco-offer-off): after two failed
+  attempts (nets without global routes, both fixed in the script and
+  guarded by `eco/check_guides.tcl`), 89 cells added, 171 nets changed and
+  28 held nets released over four routing rounds, in 7,742 s at 14,445 MB,
+  +143.1 ps setup at SS and +5.3 ps hold at FF on the ECO's extraction; ECO
+  cells drawn in runs/eco-offer-off.png.
+* Its sign-off (run record signoff-offer-off): equivalence with the patched
+  synthesis, frozen (placement, pins, pin order, outline), bench, slack,
+  DRC and the other checks that had reported passed; LVS failed.
 
 Open for release 1.1:
 
-* The ECO has not run on release 1.0's final database, so there is no
-  release 1.1 layout, no sign-off run of `signoff/gauley_sch-offer_off.toml`
-  (whole or `--release`), no own checks on it, no hand-off of it and no
-  committed ECO picture. The rebuild of release 1.0 took about twice the
-  stage times of run signoff-release on this machine and had not reached
-  the end of its ECO stage.
+* **LVS of the ECO layout fails** with two shorts: held M2 wires of
+  `owner_valid[38]` and `u_ahb_regs/_0209_` over the internal M2 of the two
+  new scan flops (run record signoff-offer-off). Commit 9593921 routes again
+  every held net with wires over a new cell; the ECO run with that fix had
+  not ended at this commit, so no release 1.1 layout passes sign-off yet.
+* Not yet done on a passing layout: the whole run with `--record` (no rows of
+  `gauley_sch-offer_off` in runs/signoff.csv), the `--release` run, the own
+  checks, the hand-off of release 1.1 and its integration figures, the goals'
+  figures (cells added, nets rerouted) as the sign-off counts them, and the
+  record of one clean sequence of `make signoff` and `make release-1.1`.
 
 Closed for release 1.0 since run signoff-closure:
 
