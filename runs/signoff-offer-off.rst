@@ -56,4 +56,27 @@ six nets, the two of the LVS shorts among them, and exits with 1::
     held_over_new: 6 held nets over 89 new cells: {owner_valid\[38\]} u_ahb_regs/_0209_ u_ahb_regs/_0898_ clknet_port_reg_0_11111520 u_sched_out/net7266 u_sched_out/_0376_
 
 The fourth attempt of the ECO with this fix started at 03:10 and had not
-ended when this record was written.
+ended when this record was written. Its logic step routed 8 held nets
+again (``owner_valid[38]``, ``u_ahb_regs/_0208_``, ``u_ahb_regs/_0209_``,
+``u_ahb_regs/_0898_``, ``u_ahb_regs/_3532_``, ``clknet_port_reg_0_11111520``,
+``u_sched_out/net7266``, ``u_sched_out/_0376_``), 179 nets in all, and
+passed the check of guides.
+
+4 Runs stopped
+==============
+
+The recorded whole run did not end. At 03:16, with the release run (12.5 GB)
+and the fourth attempt's logic step (7.5 GB) beside it, the out-of-memory
+killer stopped its main process at 14.0 GB::
+
+    Out of memory: Killed process 4298 (python3) total-vm:18215848kB, anon-rss:14012208kB, file-rss:1288kB, shmem-rss:0kB, UID:0 pgtables:28616kB oom_score_adj:0
+
+The checks that had reported by then are those of section 2; routing,
+timing, goals and record had not. It wrote no rows to runs/signoff.csv. The
+own checks that ``make release-1.1`` then started needed the GDS, and so
+the ECO's routing stage, whose input the fourth attempt had just changed:
+make started a second routing of the same folder beside the fourth attempt's,
+and it was stopped by hand after seven minutes, before it wrote any result.
+So no own check ran on the third attempt's layout. Starting a new ECO
+beside two sign-off runs was the fault; a sign-off run of this block needs
+about 14 GB.
