@@ -65,7 +65,9 @@ rounds, in 7,742 s at 14,445 MB, with +143.1 ps setup at SS and +5.3 ps hold
 at FF on its own extraction. Its sign-off (run record signoff-offer-off)
 passed equivalence with the patched synthesis, the frozen check, the bench,
 slack and DRC, and **failed LVS**: two held M2 wires of release 1.0 run over
-the internal M2 of the two new scan flops. The ECO now routes again every
+the internal M2 of the two new scan flops. That run was then stopped by the
+out-of-memory killer before its routing, goals and record checks had
+reported, when the next ECO attempt started beside it. The ECO now routes again every
 held net with wires over a new cell (commit 9593921); the ECO run with that
 fix had not ended at the time of this commit.
 
@@ -132,7 +134,9 @@ ECO and sign-off figures from commits a1d5df8 and 9593921):
   cells drawn in runs/eco-offer-off.png.
 * Its sign-off (run record signoff-offer-off): equivalence with the patched
   synthesis, frozen (placement, pins, pin order, outline), bench, slack,
-  DRC and the other checks that had reported passed; LVS failed.
+  DRC and the other checks that had reported passed; LVS failed; the run
+  was stopped by the out-of-memory killer before routing, goals and record
+  reported.
 
 Open for release 1.1:
 
