@@ -80,3 +80,32 @@ and it was stopped by hand after seven minutes, before it wrote any result.
 So no own check ran on the third attempt's layout. Starting a new ECO
 beside two sign-off runs was the fault; a sign-off run of this block needs
 about 14 GB.
+
+5 Release run
+=============
+
+The release run (``--release``, ``-j 4``, its own ``--out``) on the third
+attempt's layout ran to its end in 6,874 s at 19,377 MB and ended in
+SIGNOFF FAIL::
+
+    FAIL  routing      5 of 6 items passed, 6830 s
+            fail rules/Short/M2: 3 in .../signoff-release-1.1/routing/violations.txt: inst:u_ahb_regs/offer_off$_SDFFE_PP0P_ and u_ahb_regs/_0209_ at 224.018 36.873 um, inst:u_ahb_regs/offer_off$_SDFFE_PP0P_ and u_ahb_regs/_0209_ at 224.669 36.873 um, inst:u_ahb_regs/offer_off_slot$_SDFFE_PP0P_ and owner_valid[38] at 191.862 93.231 um
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 197 (at most 190)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for gauley_sch-offer_off: run once with --record, and commit it
+    SIGNOFF FAIL gauley_sch-offer_off (not signed off): 26 passed; failed: routing, lvs, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+The routing shorts are those of LVS. The goal ``nets_rerouted`` fails: the
+sign-off counts 197 rerouted nets against the estimate of 190 made before
+the run (Gauley-SCH specification, section 14.3). The estimate did not
+allow for held nets that the routing rounds release; 171 nets had changed
+pins, and the rounds released 28 more. The goal stays at the estimate. The
+record check has no rows to compare with, since the recorded run did not
+end. Its other figures: setup slack +143.1 ps at SS, hold +4.1 ps (worst,
+all corners), 17,760 um2 of cells, 1,031,700 um of wire, 109.24 mW, and on
+the patched bench 100.13% carried in 21 cycles with OFFER_OFF at 1.
+
+So a passing release 1.1 must route at most 19 held nets again beyond the
+171 changed ones. The fourth attempt routes 8 of them up front; how many its
+rounds release was not known when this was written.

@@ -145,6 +145,10 @@ Open for release 1.1:
   new scan flops (run record signoff-offer-off). Commit 9593921 routes again
   every held net with wires over a new cell; the ECO run with that fix had
   not ended at this commit, so no release 1.1 layout passes sign-off yet.
+* The goal `nets_rerouted` fails on the third attempt: the release run
+  counts 197 rerouted nets against the estimate of 190, because the
+  routing rounds released 28 held nets (run record signoff-offer-off,
+  section 5). The goal stays at the estimate made before the run.
 * Not yet done on a passing layout: the whole run with `--record` (no rows of
   `gauley_sch-offer_off` in runs/signoff.csv), the `--release` run, the own
   checks, the hand-off of release 1.1 and its integration figures, the goals'
