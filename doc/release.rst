@@ -217,7 +217,10 @@ hold for release 1.1 as well. Besides:
 7.5 Open items
 --------------
 
-* LVS of the ECO layout (two shorts), with the fix committed and its ECO run
-  not ended.
+* LVS and sign-off routing of the ECO layout (two shorts), with the fix
+  committed and its ECO run not ended.
+* The goal ``nets_rerouted``: 197 rerouted nets on the third attempt against
+  the estimate of 190, since the routing rounds released 28 held nets (run
+  record signoff-offer-off).
 * On a passing layout: the recorded whole run, the ``--release`` run, the own
   checks, the hand-off of release 1.1 and its integration figures.
