@@ -180,3 +180,41 @@ Extracted slack after the ECO  setup +143.1 ps at SS, hold +16.5 ps at SS
 The sign-off figures of release 1.0 and release 1.1 are compared in the run
 record signoff-offer-off. The new cells are marked in runs/eco-offer-off.png,
 drawn by ``eco/eco_picture.py``.
+
+6 Fourth attempt, stopped
+=========================
+
+The third attempt's layout failed sign-off LVS (run record
+signoff-offer-off): held M2 wires over the new scan flops. The fourth
+attempt (commit 9593921) routes again the held nets with wires over a new
+cell. Its logic step took 504 s and 7,512 MB and reported::
+
+    eco: Held nets over the new cells, routed again: 8 (owner_valid\[38\], u_ahb_regs/_0208_, u_ahb_regs/_0209_, u_ahb_regs/_0898_, u_ahb_regs/_3532_, clknet_port_reg_0_11111520, u_sched_out/net7266, u_sched_out/_0376_)
+    eco: Placement and repair: 89 cells added, 179 nets to route
+    check_guides: all 128654 nets have global routes
+
+=====  =======================  ========  ==========  ===========================
+Round  Nets routed (released)   Time      Peak        Result
+=====  =======================  ========  ==========  ===========================
+1      261 (0)                  1,864 s   13,948 MB   1 router violation
+2      262 (1)                  931 s     14,023 MB   no router violation; check
+                                                      (468 s, 11,250 MB): 25
+                                                      misses, 19 held nets released
+=====  =======================  ========  ==========  ===========================
+
+Round 3 was stopped by hand at its start. It would have routed 179 changed
+and 20 released nets, 199 in all, so the goal ``nets_rerouted`` (at most
+190, the estimate of the Gauley-SCH specification, section 14.3) could no
+longer be met by this attempt, whatever its routing gave.
+
+7 What the rounds cost
+======================
+
+In both attempts the checks after each round found misses between a newly
+routed net and held wiring that the router does not judge against held
+special wires (corner spacing, end-of-line rules), and each miss releases a
+held net. With 171 to 179 nets changed, a layout within the goal may release
+at most 11 to 19 held nets. Not yet tried: routing the changed nets with the
+held nets as ordinary routed nets, so that the router judges its rules
+against them and rips up only what it must, and placing the new cells where
+no held wire runs over them on M1 or M2.
