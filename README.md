@@ -23,7 +23,7 @@ runs/route-release-congestion.png.
 | Release | Commit | Command | Verdict |
 |---|---|---|---|
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
-| 1.1 | not released; ECO scripts at 9593921 | `make signoff`, then `make release-1.1 SIGNOFF_FLAGS=--record` | **not signed off**: the whole run of the third ECO attempt failed LVS with two shorts (run signoff-offer-off); the fix is committed and its ECO run had not ended |
+| 1.1 | not released; ECO scripts at 9593921 | `make signoff`, then `make release-1.1 SIGNOFF_FLAGS=--record` | **not signed off**: the release run of the third ECO attempt ended in SIGNOFF FAIL (routing and LVS shorts, 197 nets rerouted against the goal of 190, no recorded rows; run signoff-offer-off) |
 
 ## Release 1.0
 
@@ -68,8 +68,12 @@ slack and DRC, and **failed LVS**: two held M2 wires of release 1.0 run over
 the internal M2 of the two new scan flops. That run was then stopped by the
 out-of-memory killer before its routing, goals and record checks had
 reported, when the next ECO attempt started beside it. The ECO now routes again every
-held net with wires over a new cell (commit 9593921); the ECO run with that
-fix had not ended at the time of this commit.
+held net with wires over a new cell (commit 9593921). The fourth attempt,
+with that fix, was stopped after its second routing round: its checks had
+released 20 held nets, so it could no longer meet the goal of at most 190
+rerouted nets, which the third attempt also missed (197, counted by the
+release run). The next step is to cut the nets that the routing rounds
+release (run record eco-offer-off, section 7).
 
 ## Targets and results
 
@@ -143,8 +147,8 @@ Open for release 1.1:
 * **LVS of the ECO layout fails** with two shorts: held M2 wires of
   `owner_valid[38]` and `u_ahb_regs/_0209_` over the internal M2 of the two
   new scan flops (run record signoff-offer-off). Commit 9593921 routes again
-  every held net with wires over a new cell; the ECO run with that fix had
-  not ended at this commit, so no release 1.1 layout passes sign-off yet.
+  every held net with wires over a new cell; its ECO run was stopped for the
+  goal below, so no release 1.1 layout passes sign-off yet.
 * The goal `nets_rerouted` fails on the third attempt: the release run
   counts 197 rerouted nets against the estimate of 190, because the
   routing rounds released 28 held nets (run record signoff-offer-off,
