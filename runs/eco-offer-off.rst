@@ -214,7 +214,12 @@ In both attempts the checks after each round found misses between a newly
 routed net and held wiring that the router does not judge against held
 special wires (corner spacing, end-of-line rules), and each miss releases a
 held net. With 171 to 179 nets changed, a layout within the goal may release
-at most 11 to 19 held nets. Not yet tried: routing the changed nets with the
-held nets as ordinary routed nets, so that the router judges its rules
-against them and rips up only what it must, and placing the new cells where
-no held wire runs over them on M1 or M2.
+at most 11 to 19 held nets. One way was tried and dropped (run drt-proto): the
+router was given the fourth attempt's ``6_2_eco.odb`` with every held net as
+an ordinary routed net, in the hope that it would judge its rules against
+them and rip up only what it must. At 8 threads it assigned tracks to
+650,041 vertical and 480,569 horizontal wires, every net of the block, so it
+routes the whole block again from its guides and keeps no held wire; it was
+stopped at its first pass. Not yet tried: placing the new cells where no
+held wire runs over them on M1 or M2, and releasing into a round only the
+routed net of a miss when the held one is far from its pins.
