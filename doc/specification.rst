@@ -624,7 +624,12 @@ with buffers on the new nets alone, and routes only the changed nets with all
 other wiring held; the fill cells go back into every site that no new cell
 took. Every net is first routed globally with its wires set aside, so that a
 held net that a routing round releases has guides to be routed along (run
-record eco-offer-off). Its sign-off configuration has the same
+record eco-offer-off). The router's checker judges each round's nets against
+the held wiring; a miss between them becomes a keep-out on the miss's layer
+in the next round, which moves the routed net's wire, and the held net is
+routed again only where a keep-out cannot serve (on M1, over a pin, or at a
+gap that an earlier keep-out did not mend, and at the router's own
+violations). Its sign-off configuration has the same
 limits as release 1.0, a ``[frozen]`` section that holds placement, pins, pin
 order and outline against the start database, and these goals.
 

@@ -52,10 +52,15 @@ eco-coverage: eco-src
 # ----------------------------------------------------------------------------
 # Layout: logic, placement and repair, then routing of the changed nets
 # ----------------------------------------------------------------------------
-# The routing rounds, the check of the routed nets and the extracted slack
-# after the ECO are the steps of release 1.0's own ECO (flow/eco.tcl), run
-# on this folder.
-ECO_ROUTE_ENV = BACKEND_DIR=$(ECO_LAYOUT) ECO_PASS=1 ECO_ROUNDS=$(ECO_ROUNDS) DRT_THREADS=$(ECO_THREADS) BACKEND_THREADS=$(BACKEND_THREADS)
+# The routing rounds of release 1.1 are eco/route.tcl's: a miss between a
+# routed net and a held one becomes a keep-out of the next round where it
+# can, so that fewer held nets are rerouted. The logic step and the slack
+# after the ECO are as in release 1.0's ECO. Up to ECO_LAYOUT_ROUNDS rounds
+# run, each at ECO_LAYOUT_THREADS threads (the router's results are those of
+# a fixed thread count).
+ECO_LAYOUT_ROUNDS  ?= 6
+ECO_LAYOUT_THREADS ?= 12
+ECO_ROUTE_ENV = BACKEND_DIR=$(ECO_LAYOUT) ECO_PASS=1 ECO_ROUNDS=$(ECO_LAYOUT_ROUNDS) DRT_THREADS=$(ECO_LAYOUT_THREADS) BACKEND_THREADS=$(BACKEND_THREADS)
 
 .PHONY: eco-layout eco-gds eco-picture eco-own-checks eco-signoff release-1.1
 
@@ -63,7 +68,7 @@ eco-layout: eco
 	@test -f $(JEMALLOC) || { echo "eco-layout: $(JEMALLOC) is missing (Debian package libjemalloc2)" >&2; exit 1; }
 	@mkdir -p $(ECO_LAYOUT)
 	$(call backend_stage,eco_logic,$(ECO_LAYOUT)/6_2_eco.odb,$(ECO_START_ODB) $(BACKEND_DIR)/eco_after.spef $(BACKEND_DIR)/scan_chains.txt eco/offer_off.tcl eco/check_guides.tcl eco/held_over_new.tcl $(BACKEND_SDC_FILES),env ECO_LAYOUT=$(ECO_LAYOUT) BACKEND_THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) eco/offer_off.tcl)
-	$(call backend_stage,eco_route,$(ECO_LAYOUT)/6_final.odb,$(ECO_LAYOUT)/6_2_eco.odb flow/eco.tcl,rm -f $(ECO_LAYOUT)/eco_release.txt; for round in $$(seq 1 $(ECO_ROUNDS)); do env $(ROUTER_ENV) $(ECO_ROUTE_ENV) ECO_STEP=route ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/route_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; if [ $$status -eq 0 ]; then env $(ECO_ROUTE_ENV) ECO_STEP=check ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/check_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl; status=$$?; fi; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; env $(ECO_ROUTE_ENV) ECO_STEP=after /usr/bin/time -o $(ECO_LAYOUT)/after.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call backend_stage,eco_route,$(ECO_LAYOUT)/6_final.odb,$(ECO_LAYOUT)/6_2_eco.odb eco/route.tcl flow/eco.tcl,rm -f $(ECO_LAYOUT)/eco_release.txt $(ECO_LAYOUT)/eco_keepout.txt; for round in $$(seq 1 $(ECO_LAYOUT_ROUNDS)); do env $(ROUTER_ENV) $(ECO_ROUTE_ENV) ECO_STEP=route ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/route_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) eco/route.tcl; status=$$?; if [ $$status -eq 0 ]; then env $(ECO_ROUTE_ENV) ECO_STEP=check ECO_ROUND=$$round /usr/bin/time -o $(ECO_LAYOUT)/check_$$round.time -f "%e s %M kB" $(BACKEND_OPENROAD) eco/route.tcl; status=$$?; fi; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ] || exit 1; env $(ECO_ROUTE_ENV) ECO_STEP=after /usr/bin/time -o $(ECO_LAYOUT)/after.time -f "%e s %M kB" $(BACKEND_OPENROAD) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # GDS and picture
