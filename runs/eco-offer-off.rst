@@ -220,6 +220,84 @@ an ordinary routed net, in the hope that it would judge its rules against
 them and rip up only what it must. At 8 threads it assigned tracks to
 650,041 vertical and 480,569 horizontal wires, every net of the block, so it
 routes the whole block again from its guides and keeps no held wire; it was
-stopped at its first pass. Not yet tried: placing the new cells where no
-held wire runs over them on M1 or M2, and releasing into a round only the
-routed net of a miss when the held one is far from its pins.
+stopped at its first pass. Not tried: placing the new cells where no held
+wire runs over them on M1 or M2 (it would save up to the 8 nets that the
+fourth attempt's logic step routes again). Section 8 mends the misses on the
+routed side instead.
+
+8 Fifth attempt: keep-outs on the routed side
+=============================================
+
+Most misses of the fourth attempt's check (probed on its round-2 database)
+are M2 corner spacing between the via landing of a new ``cm_blocked`` net at
+a link arbiter's M1 pin and an arbiter net's held M2 wire on the next track,
+17 to 18 nm apart diagonally against the 20 nm of the rule; a few are
+end-of-line misses on M3 and M4. The routed side can move, so commit 91499b1
+routes release 1.1's rounds with ``eco/route.tcl`` (release 1.0's
+``flow/eco.tcl`` stays as it is for ``make signoff``): the check of each
+round turns a miss between a routed and a held net into a keep-out, an
+obstruction over the gap grown by 10 nm on the miss's layer, which exists
+only in the next round's routing session and overlaps the routed shape, so
+the router moves it. The held net is released only on M1, over a pin with
+shapes on that layer, at a gap inside an earlier round's keep-out, and for
+the router's own violations. The rounds run at 12 threads, up to 6, and the
+router stops after 24 iterations.
+
+The stage started from the fourth attempt's logic database (its stamp was
+valid: 89 cells added, 179 nets to route). A first start at 05:40 was
+stopped after its first check, which released the held net of each extra
+marker of a gap that it had just given a keep-out (an end-of-line miss
+comes with up to three keep-out markers); the fix, in the same commit,
+counts such markers as mended. The run of record, ``make eco-layout`` from
+06:09 at commit 91499b1, went as follows (``build/eco/layout/reports/eco.txt``
+and the stage's time files)::
+
+    Routing of the changed nets, round 1: 128475 nets held, 0 released, 0 keep-outs, 261 left to the router, 1 router violations, 0 nets without wires
+    Check of the routed nets, round 1: 261 nets in 11 areas, 1 router violations, 27 misses, 19 keep-outs and 1 held nets to release for the next round
+    Routing of the changed nets, round 2: 128474 nets held, 1 released, 19 keep-outs, 262 left to the router, 0 router violations, 0 nets without wires
+    Check of the routed nets, round 2: 262 nets in 11 areas, 0 router violations, 2 misses, 1 keep-outs and 1 held nets to release for the next round
+    Routing of the changed nets, round 3: 128473 nets held, 2 released, 20 keep-outs, 263 left to the router, 0 router violations, 0 nets without wires
+    Check of the routed nets, round 3: 263 nets in 11 areas, 0 router violations, 1 misses, 0 keep-outs and 1 held nets to release for the next round
+    Routing of the changed nets, round 4: 128472 nets held, 3 released, 20 keep-outs, 264 left to the router, 1 router violations, 0 nets without wires
+    Check of the routed nets, round 4: 264 nets in 11 areas, 1 router violations, 2 misses, 0 keep-outs and 1 held nets to release for the next round
+    Routing of the changed nets, round 5: 128471 nets held, 4 released, 20 keep-outs, 265 left to the router, 0 router violations, 0 nets without wires
+    Check of the routed nets, round 5: 265 nets in 11 areas, 0 router violations, 1 misses, 1 keep-outs and 0 held nets to release for the next round
+    Routing of the changed nets, round 6: 128471 nets held, 4 released, 21 keep-outs, 265 left to the router, 0 router violations, 0 nets without wires
+    Check of the routed nets, round 6: 265 nets in 11 areas, 0 router violations, 0 misses, 0 keep-outs and 0 held nets to release for the next round
+    Pass 1, after the ECO, extracted
+      ss   setup WNS    143.1 ps  TNS        0.0 ps  hold WNS     16.5 ps  TNS        0.0 ps
+      ff   setup WNS    388.2 ps  TNS        0.0 ps  hold WNS      5.3 ps  TNS        0.0 ps
+    Pass 1, after the ECO, extracted, SS and FF: 0 pins over the slew limit, 0 over the capacitance limit
+
+=====  ========  ==========  ========  ==========
+Round  Route     Peak        Check     Peak
+=====  ========  ==========  ========  ==========
+1      867 s     14,810 MB   353 s     11,859 MB
+2      636 s     14,876 MB   367 s     11,883 MB
+3      741 s     14,895 MB   373 s     11,762 MB
+4      952 s     14,984 MB   327 s     11,574 MB
+5      620 s     14,960 MB   296 s     11,345 MB
+6      574 s     14,890 MB   299 s     11,318 MB
+=====  ========  ==========  ========  ==========
+
+make reported ``eco_route: done in 6731 s, peak memory 14632 MB``; the
+step after the routing took 329 s and 4,378 MB. The 21 keep-outs mended 25
+of the first round's misses at once. Four held nets were released, 183
+nets rerouted in all by the script's count (179 changed, 4 released):
+
+* ``u_cm[1].u_link[2].u_arbiter/_035_``: the router's M2 short with
+  ``eco_offer_enable_1`` in round 1;
+* ``net7529`` and ``u_cm[7].u_link[5].u_arbiter/_002_``: corner spacing to
+  ``cm_blocked[40]`` and ``cm_blocked[62]`` again, inside the keep-out of an
+  earlier round;
+* ``u_cm[7].u_link[5].u_arbiter/net9817``: the router's M2 short with the
+  released ``_002_`` in round 4. The keep-out of round 2 for
+  ``cm_blocked[62]`` still stood beside ``_002_``'s pin, though ``_002_``
+  was no longer held; a keep-out whose held net has been released serves
+  nothing, and dropping it is a change for a later ECO (listed in the
+  release notes).
+
+The link arbiters of ``u_cm[7].u_link[5]`` and their neighbours took three
+of the last four misses; the sixth round, the last that the stage allows,
+was the first without one. The sign-off of this layout is run record
+signoff-offer-off, section 6.

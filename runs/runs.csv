@@ -36,3 +36,4 @@ gpl-profile-1,f1c53b0,2,global_place,241.6,0.0,,,,,,same stage at 1 thread: 1347
 eco-offer-off,cc717a4+605a7c2,2,eco,143.1,0.0,5.3,,0,,,release 1.1 ECO on release 1.0's final database: 89 cells added (84 of the change and 5 repair buffers); 171 nets with changed pins and 28 held nets released over 4 routing rounds; 7742 s and 14445 MB; two failed attempts first (changed nets and then a released net without guides); slack from the ECO's own extraction
 signoff-offer-off,a1d5df8,2,signoff,143.1,0.0,4.1,,,17760,,release 1.1 third ECO attempt: recorded whole run stopped by the out-of-memory killer; release run SIGNOFF FAIL: routing and LVS shorts (held M2 wires over the two new scan flops); nets_rerouted 197 against the goal of 190; no record rows; equiv frozen bench slack drc pass
 drt-proto,9593921,2,route,,,,,,,,router given the fourth attempt's logic database with held nets as ordinary routed nets: track assignment of every net of the block (650041 vertical and 480569 horizontal wires); stopped at its first pass
+eco-offer-off-5,91499b1,2,eco,143.1,0.0,5.3,,0,,,release 1.1 fifth ECO attempt on release 1.0's final database: fourth attempt's logic database (89 cells added; 179 nets to route incl. 8 held nets over new cells); misses become keep-outs of the next round; 21 keep-outs; 4 held nets released over 6 routing rounds at 12 threads; routing stage 6731 s and 14632 MB; slack from the ECO's own extraction
