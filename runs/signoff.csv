@@ -21,3 +21,27 @@ gauley_sch,setup_slack_ns,0.143037
 gauley_sch,synth_cells,125297
 gauley_sch,timed_endpoints,76988
 gauley_sch,wire_length_um,1.03067e+06
+gauley_sch-offer_off,bench_cycles,19052
+gauley_sch-offer_off,bench_mc_heads_per_slot,16
+gauley_sch-offer_off,bench_mc_heads_per_slot_model,16
+gauley_sch-offer_off,bench_offoff_sched_latency_cycles,21
+gauley_sch-offer_off,bench_offoff_uc90_carried_pct,100.13
+gauley_sch-offer_off,bench_rewrite_ready_low_pct_quiet,1.72
+gauley_sch-offer_off,bench_rewrite_ready_low_pct_writes,3.08
+gauley_sch-offer_off,bench_ring_live_max,253
+gauley_sch-offer_off,bench_sched_latency_cycles,21
+gauley_sch-offer_off,bench_starvation_wait_slots,4
+gauley_sch-offer_off,bench_uc90_carried_pct,100.1
+gauley_sch-offer_off,cell_area_um2,17760.4
+gauley_sch-offer_off,core_area_um2,49380.7
+gauley_sch-offer_off,die_area_um2,53374.5
+gauley_sch-offer_off,excepted_endpoints,4
+gauley_sch-offer_off,exceptions,6
+gauley_sch-offer_off,hold_slack_ns,0.003767
+gauley_sch-offer_off,max_delays_ns,1.25
+gauley_sch-offer_off,period_ns,1.25
+gauley_sch-offer_off,power_mw,109.239
+gauley_sch-offer_off,setup_slack_ns,0.143126
+gauley_sch-offer_off,synth_cells,125699
+gauley_sch-offer_off,timed_endpoints,76996
+gauley_sch-offer_off,wire_length_um,1.03173e+06
