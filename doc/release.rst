@@ -174,9 +174,11 @@ RTL, reference model and bench change  ``eco/offer_off.patch``, applied by make 
                                        copy in ``build/eco/src``
 Synthesis of the patched copy          ``make eco-synth``, release 1.0's settings;
                                        the reference for equivalence
-ECO script                             ``eco/offer_off.tcl`` and
-                                       ``eco/check_guides.tcl``; routing rounds by
-                                       release 1.0's ``flow/eco.tcl``
+ECO script                             ``eco/offer_off.tcl``,
+                                       ``eco/check_guides.tcl`` and
+                                       ``eco/held_over_new.tcl``; routing rounds
+                                       by ``eco/route.tcl``; slack after the ECO
+                                       by release 1.0's ``flow/eco.tcl``
 Make targets                           ``eco/eco.mk``
 Sign-off configuration                 ``signoff/gauley_sch-offer_off.toml``: the
                                        same limits, ``[frozen]`` against release
@@ -196,13 +198,33 @@ The commands are::
 7.3 Verdict and figures
 -----------------------
 
-Release 1.1 is not signed off. The ECO of the third attempt (run record
-eco-offer-off) added 89 cells and changed 171 nets, and its whole sign-off
-run (run record signoff-offer-off) passed equivalence with the patched
-synthesis, the frozen check, the bench, slack and DRC, but failed LVS with two
-shorts between held wires of release 1.0 and the internal M2 of the two new
-scan flops. The fix is in ``eco/held_over_new.tcl``; the figures of a passing
-layout will be given here, with its run.
+Release 1.1 is signed off. Its layout is the fifth ECO attempt (run record
+eco-offer-off, section 8, scripts of commit 91499b1) on release 1.0's routed
+database as ``make signoff`` rebuilds it. The whole run of
+``signoff/gauley_sch-offer_off.toml`` in ``func`` and ``shift`` with
+``--record`` ended in SIGNOFF PASS (29 checks passed; antenna, rebuilt,
+levels, faults and record with nothing to judge), the ``--release`` run in
+SIGNOFF PASS (30 checks passed, its figures within 2% of the record), and
+the own checks (scan shift, four-state reset, clock tree, hold buffers,
+SLVT share, floorplan) passed on the ECO's layout (run record
+signoff-offer-off, section 6).
+
+============================  ==============================  =================
+Figure                        Release 1.1                     Release 1.0
+============================  ==============================  =================
+Cells added (goal <= 100)     89                              
+Nets rerouted (goal <= 190)   183                             
+Setup slack, SS/TT/FF         +143.1 / +323.2 / +406.0 ps     +143.0 / +324.3 /
+                                                              +385.3 ps
+Hold slack, SS/TT/FF          +14.5 / +10.5 / +3.8 ps         +13.6 / +11.6 /
+                                                              +4.4 ps
+Clock insertion, SS           285.2 to 345.6 ps, skew 60.4    285.1 to 345.3 ps,
+                                                              skew 60.2
+Cell area                     17,760.4 um2                    17,751.7 um2
+Power (workload, TT)          109.24 mW                       109.2 mW
+Bench, OFFER_OFF 0 / 1        100.1% in 21 cycles /           100.1% in 21
+                              100.13% in 21 cycles            cycles
+============================  ==============================  =================
 
 7.4 Known limitations
 ---------------------
@@ -210,17 +232,22 @@ layout will be given here, with its run.
 The limits of section 4 and of the Gauley-SCH integration notes, section 9,
 hold for release 1.1 as well. Besides:
 
-* The ECO's routing rounds run up to ``ECO_ROUNDS`` (4) rounds; the third
-  attempt needed all four, as each round's rerouted nets met new held
-  neighbours (run record eco-offer-off).
+* The ECO's routing runs up to ``ECO_LAYOUT_ROUNDS`` (6) rounds, and the
+  layout of record needed all six: each round's routed nets can meet new
+  held neighbours, and a miss on the last round stops the stage (run record
+  eco-offer-off, section 8).
+* A keep-out of ``eco/route.tcl`` stays in the later rounds after its held
+  net has been released, although it then protects nothing; in the layout of
+  record one such keep-out stood beside the pin of a released net, whose
+  route then shorted a held net and released it too (one extra rerouted net).
+* The 8 held nets whose wires run over the new cells are routed again rather
+  than the new cells being placed clear of them.
 
 7.5 Open items
 --------------
 
-* LVS and sign-off routing of the ECO layout (two shorts), with the fix
-  committed and its ECO run not ended.
-* The goal ``nets_rerouted``: 197 rerouted nets on the third attempt against
-  the estimate of 190, since the routing rounds released 28 held nets (run
-  record signoff-offer-off).
-* On a passing layout: the recorded whole run, the ``--release`` run, the own
-  checks, the hand-off of release 1.1 and its integration figures.
+* The record of one clean sequence of ``make signoff`` and ``make
+  release-1.1`` from an empty build folder, with its stage times, was not
+  run. Release 1.1 was built on the build folder of release 1.0's clean
+  rebuild (run record rebuild-release), whose stages kept their outputs by
+  the sha256 of their inputs.

@@ -109,3 +109,87 @@ the patched bench 100.13% carried in 21 cycles with OFFER_OFF at 1.
 So a passing release 1.1 must route at most 19 held nets again beyond the
 171 changed ones. The fourth attempt routes 8 of them up front; how many its
 rounds release was not known when this was written.
+
+6 Sign-off of the fifth attempt
+===============================
+
+The fifth attempt's layout (run record eco-offer-off, section 8; scripts of
+commit 91499b1) was judged by ``make release-1.1 PICTURE_RUN=eco-offer-off
+SIGNOFF_FLAGS="--record -j 4"`` from 08:01, alone on the machine but for the
+release run: the GDS and picture of the layout, then the whole run of
+``signoff/gauley_sch-offer_off.toml`` in ``func`` and ``shift`` with
+``--record``, then the own checks. Six minutes in, ``signoff run
+signoff/gauley_sch-offer_off.toml --release -j 4 --out
+build/signoff-release-1.1`` started beside it on the same layout.
+
+The recorded whole run ended at 09:41 (about 5,950 s)::
+
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gauley_sch-offer_off: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and its rows were committed (commit 0000329). The release run ended at
+09:46 (5,922 s), after those rows had been written, and compared its figures
+with them::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 125 s
+    PASS  design       14 of 14 items passed, 166 s
+    PASS  placement    4 of 4 items passed, 284 s
+    PASS  equiv        6 of 6 items passed, 397 s
+    PASS  crossings    3 of 3 items passed, 448 s
+    PASS  frozen       4 of 4 items passed, 595 s
+    PASS  lvs          7 of 7 items passed, 1829 s
+    PASS  grid         7 of 7 items passed, 2142 s
+    PASS  bench        15 of 15 items passed, 2258 s
+    PASS  coverage     3 of 3 items passed, 2275 s
+    PASS  power        3 of 3 items passed, 2544 s
+    PASS  ir           2 of 2 items passed, 3138 s
+    PASS  gatesim      24 of 24 items passed, 3194 s
+    PASS  macros       11 of 11 items passed, 3531 s
+    PASS  electrical   13 of 13 items passed, 3792 s
+    PASS  parasitics   3 of 3 items passed, 3798 s
+    PASS  slack        36 of 36 items passed, 3806 s
+    PASS  corners      11 of 11 items passed, 3806 s
+    PASS  drc          3 of 3 items passed, 4708 s
+    PASS  exceptions   3 of 3 items passed, 4765 s
+    PASS  constrained  19 of 19 items passed, 4767 s
+    PASS  clocks       10 of 10 items passed, 4767 s
+    PASS  sdc          22 of 22 items passed, 4768 s
+    PASS  rtl          6 of 6 items passed, 4972 s
+    PASS  routing      6 of 6 items passed, 5728 s
+    PASS  mutants      2 of 2 items passed, 5917 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS gauley_sch-offer_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs gave the same figures. From the recorded run's report:
+
+===============================  ===========================================
+Figure                           Release 1.1 (release 1.0, run signoff-release)
+===============================  ===========================================
+Cells added, removed, resized,   89, 0, 0, 0 (goal: at most 100 added)
+moved (frozen)
+Nets rerouted (frozen)           183 (goal: at most 190)
+Placement, pins, pin order,      0 changes each
+outline (frozen)
+Setup slack, func                +143.1 ps at SS, +323.2 at TT, +406.0 at FF
+                                 (+143.0 at SS)
+Hold slack, func                 +14.5 ps at SS, +10.5 at TT, +3.8 at FF
+                                 (+13.6, +11.6, +4.4)
+Port register skew, SS           39.1 ps (38.9)
+Routing, LVS                     0 opens of 128,736 signal nets, 0 shorts, 0
+                                 rule violations
+Cell area, wire                  17,760 um2, 1,031,730 um
+Power, IR drop (workload, TT)    109.24 mW; 1.94% on VDD, 1.87% on VSS
+Bench                            all runs pass; 100.1% carried in 21 cycles
+                                 at OFFER_OFF 0, 100.13% in 21 at OFFER_OFF 1
+Mutants, coverage                30 of 30 and 19 of 20; 100% of lines, 98.3%
+                                 of branches (patched copy)
+===============================  ===========================================
+
+The worst hold path at FF is the input ``credit_return[13]`` into
+``u_sched_out/credit_q[13]`` (+3.8 ps). The surviving control mutant (``slot_cycle == CYC_RESOLVE`` stuck at 1 in
+a matcher's won count) lies outside the new logic.

@@ -23,7 +23,7 @@ runs/route-release-congestion.png.
 | Release | Commit | Command | Verdict |
 |---|---|---|---|
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
-| 1.1 | not released; ECO scripts at 9593921 | `make signoff`, then `make release-1.1 SIGNOFF_FLAGS=--record` | **not signed off**: the release run of the third ECO attempt ended in SIGNOFF FAIL (routing and LVS shorts, 197 nets rerouted against the goal of 190, no recorded rows; run signoff-offer-off) |
+| 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
 
 ## Release 1.0
 
@@ -38,7 +38,7 @@ router-memory target of the project's own. The release run
 holds all of them and runs/signoff-release.rst records both runs. The release
 notes are doc/release.rst.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 adds CTRL bit 1, OFFER_OFF, which turns the link-offer round off
 from the next slot's snapshot (Gauley-SCH interface, sections 5.4 and 9.5;
@@ -46,8 +46,9 @@ Gauley-SCH specification, section 14). It is built as an ECO on release 1.0's
 routed database, by the specification's rules for a change after sign-off:
 release 1.0's RTL, bench and scripts stay as they are, the RTL and bench
 change is the patch `eco/offer_off.patch` that make applies to a copy under
-`build/eco/src`, the ECO is the script `eco/offer_off.tcl` on the database
-that `make signoff` leaves, and its sign-off configuration is
+`build/eco/src`, the ECO is the scripts `eco/offer_off.tcl` (logic, placement,
+repair) and `eco/route.tcl` (routing rounds) on the database that
+`make signoff` leaves, and its sign-off configuration is
 `signoff/gauley_sch-offer_off.toml` with the same limits, a `[frozen]`
 section and its own goals (at most 100 cells added and 190 nets rerouted,
 setup slack at SS of at least +118 ps).
@@ -55,51 +56,53 @@ setup slack at SS of at least +118 ps).
     make signoff        # release 1.0, as before
     make release-1.1    # ECO on release 1.0's database, GDS, picture, sign-off and own checks
 
-![ECO cells of the third attempt, run eco-offer-off](runs/eco-offer-off.png)
+![ECO cells of release 1.1, run eco-offer-off](runs/eco-offer-off.png)
 
-The ECO ran on release 1.0's final database three times (run record
-eco-offer-off). The first two attempts stopped in routing on nets without
-global routes; the third added 89 cells (84 of the change and 5 repair
-buffers), changed 171 nets and released 28 held ones over four routing
-rounds, in 7,742 s at 14,445 MB, with +143.1 ps setup at SS and +5.3 ps hold
-at FF on its own extraction. Its sign-off (run record signoff-offer-off)
-passed equivalence with the patched synthesis, the frozen check, the bench,
-slack and DRC, and **failed LVS**: two held M2 wires of release 1.0 run over
-the internal M2 of the two new scan flops. That run was then stopped by the
-out-of-memory killer before its routing, goals and record checks had
-reported, when the next ECO attempt started beside it. The ECO now routes again every
-held net with wires over a new cell (commit 9593921). The fourth attempt,
-with that fix, was stopped after its second routing round: its checks had
-released 20 held nets, so it could no longer meet the goal of at most 190
-rerouted nets, which the third attempt also missed (197, counted by the
-release run). The next step is to cut the nets that the routing rounds
-release (run record eco-offer-off, section 7).
+Release 1.1 is the fifth ECO attempt (run record eco-offer-off, section 8):
+89 cells added (84 of the change, 5 repair buffers), 179 nets with changed
+pins and 4 held nets released over six routing rounds, in which 21
+keep-outs moved the new wires away from release 1.0's held wiring; the
+routing stage took 6,731 s at 14,632 MB (12 threads). Its whole sign-off
+run in `func` and `shift`, with `--record`, ended in **SIGNOFF PASS** (29
+checks passed, 5 with nothing to judge), the `--release` run in **SIGNOFF
+PASS** (30 checks, record compared), and every own check passed on its
+layout (run record signoff-offer-off, section 6). The four attempts before
+it failed: two on nets without global routes, one in LVS (held wires over
+the new scan flops) and on the goal of 190 rerouted nets (197), and one was
+stopped when its released nets had passed that goal. The release notes are
+doc/release.rst, section 7, and the integration notes' section 11 gives what
+changed for the chip.
 
 ## Targets and results
 
-The table gives each target of the specification against run
-signoff-release. Runs are recorded in `runs/`, and `runs/runs.csv` is their
-table.
+The table gives each target of the specification against release 1.1's
+recorded sign-off run (run signoff-offer-off, section 6; the ECO of run
+eco-offer-off, section 8; own checks on the same layout), with release 1.0's
+figure (run signoff-release) where it differs. Runs are recorded in `runs/`,
+and `runs/runs.csv` is their table.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.0 ps at SS, +324.3 ps at TT, +385.3 ps at FF, TNS 0 (sign-off, extracted) | signoff-release |
-| Hold | met at SS and FF | +13.6 ps at SS, +11.6 ps at TT, +4.4 ps at FF | signoff-release |
-| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 38.9 ps at SS (limit 62.5) | signoff-release |
-| Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried, backlog bounded | bench `workload` |
-| Schedule latency | at most 22 cycles | 21 cycles | bench `workload` |
-| Cells | 125,000 planned (first estimate 50,000) | 125,297 after synthesis at MC_WINDOW = 2, 128,014 placed | signoff-release |
-| SLVT share | at most 35% of cells | 18.2% of the routed cells | signoff-release |
-| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.42%; die 280.80 x 190.08 um, pins and pin order equal to the frozen floorplan (sign-off frozen passes) | signoff-release |
-| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | signoff-release |
-| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | all sinks 285.1 to 345.3 ps, port registers 301.4 to 345.3 ps (mean 328.6), skew 60.2 ps (extracted, SS) | signoff-release |
-| Hold buffers | under 10% of cell area | 1.96% (348.6 of 17,751.7 um2, 3,416 cells) | signoff-release |
-| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.2 mW (workload at TT) | signoff-release |
-| Routing | no violation | 0 router violations; sign-off routing, DRC (on the windows it ran) and LVS pass | signoff-release |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 | signoff-release |
-| Coverage | 90% of lines and branches | 100% lines, 98.3% branches | signoff-release |
-| Four-state reset | no control output unknown after reset | no control output unknown in 300 cycles after reset on the final netlist | signoff-release |
-| Router memory | about 36 GB at most | **39,131 MB** at 8 threads | signoff-release |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.1 ps at SS, +323.2 ps at TT, +406.0 ps at FF, TNS 0 (sign-off, extracted) | +143.0 / +324.3 / +385.3 ps | signoff-offer-off |
+| Hold | met at SS and FF | +14.5 ps at SS, +10.5 ps at TT, +3.8 ps at FF | +13.6 / +11.6 / +4.4 ps | signoff-offer-off |
+| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 39.1 ps at SS (limit 62.5) | 38.9 ps | signoff-offer-off |
+| Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried with OFFER_OFF at 0 (100.13% at 1), backlog bounded | 100.1% | bench `workload` in signoff-offer-off |
+| Schedule latency | at most 22 cycles | 21 cycles (21 with OFFER_OFF at 1) | 21 | bench `workload` in signoff-offer-off |
+| Cells | 125,000 planned (first estimate 50,000) | 125,699 in the patched copy's synthesis (the equivalence reference); 128,103 in the layout, release 1.0's 128,014 and 89 added | 125,297 after synthesis | signoff-offer-off |
+| ECO cells added | at most 100 (estimate before the run) | 89 | | signoff-offer-off |
+| ECO nets rerouted | at most 190 (estimate before the run) | 183 | | signoff-offer-off |
+| ECO setup slack at SS | at least +118 ps | +143.1 ps | | signoff-offer-off |
+| SLVT share | at most 35% of cells | 18.17% of the routed cells | 18.2% | signoff-offer-off |
+| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.42%; die 280.80 x 190.08 um; placement, pins, pin order and outline unchanged from release 1.0 (sign-off frozen) | same | signoff-offer-off |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | signoff-offer-off |
+| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | all sinks 285.2 to 345.6 ps, port registers 301.5 to 345.6 ps (mean 328.7), skew 60.4 ps (extracted, SS) | 285.1 to 345.3 ps, skew 60.2 ps | signoff-offer-off |
+| Hold buffers | under 10% of cell area | 1.96% (348.6 of 17,760.4 um2, 3,416 cells) | 1.96% | signoff-offer-off |
+| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.2 mW (workload at TT) | same | signoff-offer-off |
+| Routing | no violation | sign-off routing, DRC (on the windows it ran) and LVS pass; the ECO's last routing round had no router violation and no check miss | same | signoff-offer-off |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (patched copy) | same | signoff-offer-off |
+| Coverage | 90% of lines and branches | 100% lines, 98.3% branches (patched copy) | same | signoff-offer-off |
+| Four-state reset | no control output unknown after reset | no control output unknown in 300 cycles after reset on the ECO's final netlist | same | signoff-offer-off |
+| Router memory | about 36 GB at most | the ECO routes only the changed nets: 14,984 MB at 12 threads; the block's own detailed routing is release 1.0's, **39,131 MB** at 8 threads | 39,131 MB | eco-offer-off, signoff-release |
 
 ## Closed and open
 
@@ -107,8 +110,14 @@ Release 1.0 is signed off: run signoff-release ended in SIGNOFF PASS. Of the
 project's own checks, scan shift, four-state reset, clock tree, hold buffers,
 SLVT share and floorplan all pass on its layout.
 
-Release 1.1 is open. Done and committed (figures from the runs named; the
-ECO and sign-off figures from commits a1d5df8 and 9593921):
+Release 1.1 is signed off: the recorded whole run and the release run of
+`signoff/gauley_sch-offer_off.toml` on the layout of the fifth ECO attempt
+ended in SIGNOFF PASS, with `[frozen]` in (placement, pins, pin order and
+outline unchanged from release 1.0) and its three goals met; scan shift,
+four-state reset, clock tree, hold buffers, SLVT share and floorplan pass on
+its layout (run record signoff-offer-off, section 6; figures from the
+layout of commit 91499b1's scripts, record rows in commit 0000329). Done and
+committed for release 1.1:
 
 * The change, its place and its estimate in the specification (section 14),
   the interface (sections 5.4, 9.2 and 9.5), and a review of the patch that
@@ -120,44 +129,30 @@ ECO and sign-off figures from commits a1d5df8 and 9593921):
   30 and 19 of 20, coverage 100% of lines and 98.3% of branches; none of the
   50 drawn mutants fell in the new logic, so the new checks were also seen
   failing on three hand changes (run record bench-offer-off).
-* The ECO script and its make targets, tried on three databases of the
-  rebuild: the added logic is proved equal to the patched synthesis, and the
-  trial on the filled database added 89 cells and changed 171 nets (run
-  record eco-offer-off-trial).
 * Release 1.0 rebuilt by one `make signoff` in a clean clone of commit
   f43375e with an empty build folder: every stage figure equals run
   signoff-release, and the routed database has release 1.0's sha256,
-  bc629b39...bfde9de (run record rebuild-release). Its whole sign-off run
-  was stopped at the end of a working session and not run again; the
-  identical database stands for it.
-* The ECO on that database (run record eco-offer-off): after two failed
-  attempts (nets without global routes, both fixed in the script and
-  guarded by `eco/check_guides.tcl`), 89 cells added, 171 nets changed and
-  28 held nets released over four routing rounds, in 7,742 s at 14,445 MB,
-  +143.1 ps setup at SS and +5.3 ps hold at FF on the ECO's extraction; ECO
-  cells drawn in runs/eco-offer-off.png.
-* Its sign-off (run record signoff-offer-off): equivalence with the patched
-  synthesis, frozen (placement, pins, pin order, outline), bench, slack,
-  DRC and the other checks that had reported passed; LVS failed; the run
-  was stopped by the out-of-memory killer before routing, goals and record
-  reported.
+  bc629b39...bfde9de (run record rebuild-release). The ECO starts from that
+  database. Release 1.0's whole sign-off run was not repeated on the
+  rebuild; the identical database stands for it.
+* The ECO (run record eco-offer-off): five attempts, all recorded. The
+  fifth routes the changed nets in rounds with `eco/route.tcl`, in which a
+  miss against held wiring becomes a keep-out that moves the new wire, so
+  that only 4 held nets were routed again (28 in the third attempt).
+* The sign-off of release 1.1 (run record signoff-offer-off, section 6) and
+  its rows in runs/signoff.csv beside release 1.0's.
 
 Open for release 1.1:
 
-* **LVS of the ECO layout fails** with two shorts: held M2 wires of
-  `owner_valid[38]` and `u_ahb_regs/_0209_` over the internal M2 of the two
-  new scan flops (run record signoff-offer-off). Commit 9593921 routes again
-  every held net with wires over a new cell; its ECO run was stopped for the
-  goal below, so no release 1.1 layout passes sign-off yet.
-* The goal `nets_rerouted` fails on the third attempt: the release run
-  counts 197 rerouted nets against the estimate of 190, because the
-  routing rounds released 28 held nets (run record signoff-offer-off,
-  section 5). The goal stays at the estimate made before the run.
-* Not yet done on a passing layout: the whole run with `--record` (no rows of
-  `gauley_sch-offer_off` in runs/signoff.csv), the `--release` run, the own
-  checks, the hand-off of release 1.1 and its integration figures, the goals'
-  figures (cells added, nets rerouted) as the sign-off counts them, and the
-  record of one clean sequence of `make signoff` and `make release-1.1`.
+* The record of one clean sequence, `make signoff` and then `make
+  release-1.1` from an empty build folder, with its stage times: not run
+  (about eight hours on this machine). The release 1.1 layout was built by
+  `make eco-layout` and `make release-1.1` on the build folder of the clean
+  rebuild of release 1.0, whose every stage kept its output by the sha256
+  of its inputs.
+* Weaknesses of the ECO's routing, listed in the release notes (section
+  7.4): a keep-out stays after its held net is released; the layout of
+  record needed the sixth and last round that the stage allows.
 
 Closed for release 1.0 since run signoff-closure:
 
