@@ -435,9 +435,12 @@ running the script again on a new run (section 2.2).
 =========================
 
 Release 1.1 is an ECO on release 1.0's routed layout (Gauley-SCH
-specification, section 14). It is not signed off yet (Gauley-SCH release
-notes, section 7), and the views and figures of sections 2 and 10 are still
-those of release 1.0. For the chip it changes the items below.
+specification, section 14), signed off in run signoff-offer-off (Gauley-SCH
+release notes, section 7). The views, reports, insertion-delay file and
+manifest in ``handoff/`` and the figures of section 10 are those of release
+1.1, built by ``make handoff HANDOFF_RUN=signoff-offer-off`` from the ECO's
+database; every hand-off check passed. ``make handoff HANDOFF_RELEASE=1.0``
+still gives release 1.0's. For the chip it changes the items below.
 
 ===============================  ===============================================
 Item                             Change
@@ -459,5 +462,20 @@ Views                            All views are written again from the ECO's
                                  follow the same outline
 ===============================  ===============================================
 
-The figures of release 1.1 will replace those of section 10 once a release
-1.1 layout is signed off and handed off.
+The figures of section 10 against release 1.0's (run signoff-release):
+
+===============================  =========================  =================
+Figure                           Release 1.1                Release 1.0
+===============================  =========================  =================
+Setup slack, func, SS/TT/FF      +143.1 / +323.2 / +385.9   +143.0 / +324.3 /
+                                 ps                         +385.3 ps
+Hold slack, func, SS/TT/FF       +14.5 / +10.5 / +3.8 ps    +13.6 / +11.6 /
+                                                            +4.4 ps
+Port registers' clock, SS        mean 306.5 ps, skew 39.1   306.4 ps, 38.9 ps
+                                 ps, latest 345.6 ps        345.3 ps
+Clock pins, skew over all sinks  18,671, 60.4 ps            18,669, 60.2 ps
+===============================  =========================  =================
+
+The port registers' arrivals moved by at most 0.3 ps; a top balanced to
+release 1.0's insertion-delay file stays within its budgets, and
+``handoff/insertion_delay.csv`` holds release 1.1's.

@@ -214,7 +214,7 @@ Figure                        Release 1.1                     Release 1.0
 ============================  ==============================  =================
 Cells added (goal <= 100)     89                              
 Nets rerouted (goal <= 190)   183                             
-Setup slack, SS/TT/FF         +143.1 / +323.2 / +406.0 ps     +143.0 / +324.3 /
+Setup slack, SS/TT/FF         +143.1 / +323.2 / +385.9 ps     +143.0 / +324.3 /
                                                               +385.3 ps
 Hold slack, SS/TT/FF          +14.5 / +10.5 / +3.8 ps         +13.6 / +11.6 /
                                                               +4.4 ps

@@ -175,8 +175,8 @@ moved (frozen)
 Nets rerouted (frozen)           183 (goal: at most 190)
 Placement, pins, pin order,      0 changes each
 outline (frozen)
-Setup slack, func                +143.1 ps at SS, +323.2 at TT, +406.0 at FF
-                                 (+143.0 at SS)
+Setup slack, func (worst of      +143.1 ps at SS, +323.2 at TT, +385.9 at FF
+register and output paths)       (+143.0, +324.3, +385.3)
 Hold slack, func                 +14.5 ps at SS, +10.5 at TT, +3.8 at FF
                                  (+13.6, +11.6, +4.4)
 Port register skew, SS           39.1 ps (38.9)

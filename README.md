@@ -83,7 +83,7 @@ and `runs/runs.csv` is their table.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
-| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.1 ps at SS, +323.2 ps at TT, +406.0 ps at FF, TNS 0 (sign-off, extracted) | +143.0 / +324.3 / +385.3 ps | signoff-offer-off |
+| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.1 ps at SS, +323.2 ps at TT, +385.9 ps at FF, TNS 0 (sign-off, extracted) | +143.0 / +324.3 / +385.3 ps | signoff-offer-off |
 | Hold | met at SS and FF | +14.5 ps at SS, +10.5 ps at TT, +3.8 ps at FF | +13.6 / +11.6 / +4.4 ps | signoff-offer-off |
 | Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 39.1 ps at SS (limit 62.5) | 38.9 ps | signoff-offer-off |
 | Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried with OFFER_OFF at 0 (100.13% at 1), backlog bounded | 100.1% | bench `workload` in signoff-offer-off |
@@ -141,6 +141,11 @@ committed for release 1.1:
   that only 4 held nets were routed again (28 in the third attempt).
 * The sign-off of release 1.1 (run record signoff-offer-off, section 6) and
   its rows in runs/signoff.csv beside release 1.0's.
+* The hand-off of release 1.1: `make handoff HANDOFF_RUN=signoff-offer-off`
+  built the views from the ECO's database and every hand-off check passed;
+  `handoff/` holds release 1.1's reports, insertion-delay file and manifest,
+  and the integration notes' sections 10 and 11 give its figures and what
+  changed (port registers' clock arrivals moved by at most 0.3 ps).
 
 Open for release 1.1:
 
