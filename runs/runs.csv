@@ -37,3 +37,4 @@ eco-offer-off,cc717a4+605a7c2,2,eco,143.1,0.0,5.3,,0,,,release 1.1 ECO on releas
 signoff-offer-off,a1d5df8,2,signoff,143.1,0.0,4.1,,,17760,,release 1.1 third ECO attempt: recorded whole run stopped by the out-of-memory killer; release run SIGNOFF FAIL: routing and LVS shorts (held M2 wires over the two new scan flops); nets_rerouted 197 against the goal of 190; no record rows; equiv frozen bench slack drc pass
 drt-proto,9593921,2,route,,,,,,,,router given the fourth attempt's logic database with held nets as ordinary routed nets: track assignment of every net of the block (650041 vertical and 480569 horizontal wires); stopped at its first pass
 eco-offer-off-5,91499b1,2,eco,143.1,0.0,5.3,,0,,,release 1.1 fifth ECO attempt on release 1.0's final database: fourth attempt's logic database (89 cells added; 179 nets to route incl. 8 held nets over new cells); misses become keep-outs of the next round; 21 keep-outs; 4 held nets released over 6 routing rounds at 12 threads; routing stage 6731 s and 14632 MB; slack from the ECO's own extraction
+signoff-offer-off-5,91499b1,2,signoff,143.1,0.0,3.8,,0,17760,128103,release 1.1 fifth ECO attempt: recorded whole run in func and shift SIGNOFF PASS (29 passed) and --release run SIGNOFF PASS (30 passed incl. record); goals cells_added 89 nets_rerouted 183 setup +143.1 ps at SS; own checks and hand-off checks pass
