@@ -151,7 +151,8 @@ Open for release 1.1:
 
 * The record of one clean sequence, `make signoff` and then `make
   release-1.1` from an empty build folder, with its stage times: not run
-  (about eight hours on this machine). The release 1.1 layout was built by
+  (its stages add to about 8.5 hours on this machine, longer than a working
+  session). The release 1.1 layout was built by
   `make eco-layout` and `make release-1.1` on the build folder of the clean
   rebuild of release 1.0, whose every stage kept its output by the sha256
   of its inputs.
