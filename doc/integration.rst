@@ -337,12 +337,13 @@ chip cannot join them at the edge of the block.
 
 ``rst_n`` is asynchronous and active low. It passes a two-register
 synchronizer, and an internal synchronous reset then clears the block, so
-``clk`` must run while ``rst_n`` is low. On entry ``desc_ready`` falls, no new
-slot starts, the beats of a slot that has already committed are all sent, and
-the internal reset follows. On exit ``desc_ready`` rises and the first
-``*_first`` beat follows some cycles later. The clock edges of each event, and
-how an AHB transfer is held or ended with ERROR around a reset, are given in
-the Gauley-SCH interface document, section 8.
+``clk`` must run while ``rst_n`` is low. ``rst_n`` must be held low for at
+least two cycles of ``clk``, and a shorter request may be ignored. On entry
+``desc_ready`` falls, no new slot starts, the beats of a slot that has already
+committed are all sent, and the internal reset follows. On exit ``desc_ready``
+rises and the first ``*_first`` beat follows some cycles later. The clock edges
+of each event, and how an AHB transfer is held or ended with ERROR around a
+reset, are given in the Gauley-SCH interface document, section 8.
 
 After a reset CTRL.START is 0. No link is available, every outstanding count
 is held at zero and every credit return is ignored, so the block schedules
@@ -445,7 +446,7 @@ still gives release 1.0's. For the chip it changes the items below.
 ===============================  ===============================================
 Item                             Change
 ===============================  ===============================================
-Register map                     CTRL (0x000) bit 1, OFFER_OFF, read-write,
+Register map                     CTRL (0x004) bit 1, OFFER_OFF, read-write,
                                  reset value 0 (Gauley-SCH interface, sections
                                  9.2 and 9.5). Writes of 0x1 to CTRL, as in
                                  release 1.0, leave it at 0. Bits 31:2 stay

@@ -114,15 +114,15 @@ A neighbor can find the snapshot of a slot as the cycle 14 cycles before its
 3.3 Descriptor to snapshot
 --------------------------
 
-A descriptor accepted at the pin (``desc_valid`` and ``desc_ready`` high at a
-rising edge) is counted in the snapshot of every slot whose snapshot cycle is
-at least 6 cycles after the accepting edge. A unicast descriptor is counted in
-every snapshot at least 2 cycles after its accepting edge. A multicast
-descriptor meets the 6-cycle bound only when no older multicast cell of its IM
-waits outside the head window, the window has room (section 6.3), and no
-group-table write or prefetch lookup delays its lookup. Otherwise it passes
-through the multicast queue and the prefetch stage, which adds at least 7
-cycles.
+A descriptor is accepted at the pin when ``desc_valid`` and ``desc_ready`` are
+high at a rising edge. A unicast descriptor is counted in every snapshot at
+least 2 cycles after its accepting edge, and in no earlier one. A multicast
+cell can be a head in a snapshot at least 6 cycles after its accepting edge,
+and in no earlier one. It meets this 6-cycle bound only when no older
+multicast cell of its IM waits outside the head window, the window has room
+(section 6.3), and no group-table write or prefetch lookup delays its lookup.
+Otherwise it passes through the multicast queue and the prefetch stage, which
+adds at least 7 cycles.
 
 4 Descriptor streams
 ====================
@@ -163,6 +163,10 @@ not depend on ``desc_valid``. It is low in the following cases:
   (section 6.2);
 * when any unicast count of that IM is 1008 or more.
 
+A unicast count includes a descriptor from the edge after its accepting edge.
+If a count is 1008 or more after rising edge t, ``desc_ready`` is low at edge
+t + 2, so no count passes 1010.
+
 An IM must not count on a fixed number of stall cycles. At most 16 descriptors
 are accepted per slot per IM. A group-table write takes the table's single port
 for one cycle, so each such write can delay a lookup by one cycle.
@@ -197,7 +201,8 @@ copied by CM m to every link (m, k) that the head is granted in that slot. The
 set of OMs that a head still has to reach is its residual fanout. A head takes
 the links that it is granted and keeps the rest of its residual fanout for a
 later slot. In each round, a head prefers an uplink whose CM has every OM of its
-residual fanout available (a full cover) to one that covers part of it.
+residual fanout that it may take available (a full cover) to one that covers
+part of it.
 
 A younger head may not take an OM that an older head of the same source port
 still holds in its residual fanout at the snapshot. Multicast order per source
@@ -329,48 +334,63 @@ prefetch, and never an OM that is not in the entry read at lookup.
 
 Each link has a limit (register LIMIT, reset value 8, range 0 to 63) and an
 outstanding count of cells sent on it and not yet returned. At commit the
-count of every link that carries a cell in the slot rises by one. In each cycle
-in which ``credit_return[8m + k]`` is high, the count of link (m, k) falls by
-one. Both in one cycle leave it unchanged. A link is available at a snapshot
-only while its count is below its current limit, so lowering the limit below
-the count stops the link until enough credits return, and raising it takes
-effect at the next snapshot.
+count of every link that carries a cell in the slot rises by one. A return on
+``credit_return[8m + k]`` sampled at rising edge e lowers the count of link
+(m, k) by one at edge e + 1, so it counts for a snapshot whose cycle 0 starts
+at edge e + 1 or later. A return meets a commit when both change the count of
+one link at the same edge, and the count is then left unchanged. A link is
+available at a snapshot only while its count is below its current limit, so
+lowering the limit below the count stops the link until enough credits
+return, and raising it takes effect at the next snapshot. Writes to LIMIT and
+CTRL.START reach a snapshot as OFFER_OFF does (section 9.5). A write whose data
+phase completes at the edge that starts cycle 0, or earlier, applies to that
+slot.
 
-A return that finds the count at zero is an error: the count stays at zero, and
-the link's bit in CREDIT_ERR and STATUS.CREDIT_ERR are set.
+A return that finds the count at zero and meets no commit is an error. The
+count stays at zero, and the link's CREDIT_ERR bit is set at the second edge
+after the edge that samples the return (STATUS.CREDIT_ERR with it). A clearing
+write that completes at that edge leaves the bit set.
 
 While CTRL.START is 0, no link is available, every outstanding count is held at
-zero and every credit return is ignored. After a reset START is 0. Software
-sets START once the OM queues have drained, which gives every link its full
-limit again without counting returns for cells sent before the reset.
+zero and every credit return is ignored. The counts are cleared at the first
+edge after a write of 0 to START completes, so a read whose data phase follows
+that write at once can still return the old counts. After a reset START is 0.
+Software sets START once the OM queues have drained, which gives every link its
+full limit again without counting returns for cells sent before the reset.
 
 8 Reset
 =======
 
 ``rst_n`` is asynchronous and active low. It is synchronized by two registers,
 and an internal synchronous reset then clears the block. The table below counts
-rising edges of ``clk``: edge 1 is the first edge at which ``rst_n`` is low
-(entry) or high (exit). The synchronizer makes edge 1 itself uncertain by one
-cycle against the fall or rise of ``rst_n``.
+rising edges of ``clk``. Edge 1 is the first rising edge at which ``rst_n`` is
+low (entry) or high (exit), and the synchronizer makes edge 1 itself uncertain
+by one cycle against the fall or rise of ``rst_n``. "X changes at edge N", and
+likewise "asserted at" or "released at", means that the register of X takes its
+new value at edge N, so a neighbor samples the new value from edge N + 1. A
+descriptor accepted at edge N is sampled with ``desc_ready`` high at that edge.
 
-=====================================================  ============
+=====================================================  ========================
 Event                                                  Edge
-=====================================================  ============
-Entry: ``desc_ready`` low from                         4
+=====================================================  ========================
+Entry: last descriptor accepted at                     3 (4 before release 1.2)
 Entry: no slot commits at or after                     4
 Entry: internal reset asserted at                      3 to 11
 Exit: internal reset released at                       3
 Exit: snapshot of the first slot in the cycle after    3
-Exit: ``desc_ready`` high from                         4
+Exit: first descriptor accepted at                     5
 Exit: first ``*_first`` beat in the cycle after        17
-=====================================================  ============
+=====================================================  ========================
 
 Once the synchronized ``rst_n`` is low, no new slot starts and a slot that has
 not committed will not commit. The schedule beats (0 to 7) of a slot that has
 committed are all sent, so a neighbor never sees a cut schedule, and the
-internal reset asserts in the cycle after the last of them. Discard beats that
-would follow are not sent. A reset request, however short, always leads to an
-internal reset of at least one cycle.
+internal reset asserts in the cycle after the last of them. ``desc_ready``
+still changes to low at edge 3 when these beats hold off the internal reset.
+Discard beats that would follow are not sent, and from release 1.2 no discard
+grant is at the pins in any cycle of the internal reset. ``rst_n`` must be
+held low for at least two cycles of ``clk``, and a shorter request may be
+ignored.
 
 The internal reset clears every unicast count, the multicast queue pointers, the
 head window, the outstanding counts, CTRL.START, CTRL.OFFER_OFF and its slot
@@ -385,13 +405,16 @@ accepts a descriptor on every stream, a credit return (ignored, because START
 is 0) and an AHB transfer.
 
 An AHB transfer that meets the synchronized ``rst_n`` low is held with
-``ahb_hreadyout`` low. If the synchronized ``rst_n`` rises within 4 cycles of
-the start of its data phase, the transfer waits until the internal reset has
-ended and then completes normally. Otherwise it ends with an ERROR response and
+``ahb_hreadyout`` low. With its address phase at edge a, the transfer waits
+until the internal reset has ended and then completes normally if the
+synchronized ``rst_n`` rises (exit edge 2) at edge a + 3 or earlier. Otherwise
+it ends with an ERROR response in the cycles after edges a + 4 and a + 5 and
 changes no register. A transfer taken after the synchronized ``rst_n`` has
 risen, while the internal reset is still active, waits until it ends. An AHB
 write in the first cycle after ``rst_n`` rises is therefore never lost, and no
-transfer completes with OKAY while the block is in reset.
+transfer completes with OKAY while the block is in reset. From release 1.2 a
+group-table high-word write that completes with OKAY at the edge at which the
+internal reset asserts is still written to all eight table copies.
 
 9 Registers
 ===========
@@ -496,9 +519,14 @@ Case                                        Outcome
 AHB table write and lookup in one cycle     Write first, lookup one cycle later
                                             (sees the new entry)
 Group rewritten while its cells are queued  Section 6.4
-Credit return and commit on one link in     Count unchanged
-one cycle
-Credit return at a count of zero            Count stays zero, CREDIT_ERR set
+Credit return meets a commit on its link    Count unchanged, no error
+(section 7)
+Credit return at a count of zero that       Count stays zero, CREDIT_ERR set
+meets no commit
+Credit return at a count of zero that       Count stays zero, no error
+meets a commit on its link
+CREDIT_ERR clear completing at the edge     Bit stays set
+that sets the bit for a new error
 Commit with the count at the limit          Cannot happen: the link was not
                                             available at the snapshot
 LIMIT written below the count               Link unavailable until the count is
@@ -520,6 +548,10 @@ ends cycle 0 (new in release 1.1)           (section 9.5)
 
 11 Grant, select and copy-mask streams
 ======================================
+
+Outside beats 0 to 7 the select and copy-mask streams are zero.
+``grant_valid`` is high only in beats 0 to 7 and for discard grants in beats 8
+to 15. All three streams are zero while the internal reset is active.
 
 11.1 Grant stream
 -----------------
@@ -552,4 +584,4 @@ Each CM m has one select stream of 4 bits. Beat k names the IM that uses link
 
 Each OM k has one copy-mask stream of 8 bits. Beat m is the port mask, within
 OM k, of the cell on link (m, k): bit b is egress port 8k + b. It is zero for a
-unicast cell and for an unused link. Beats 8 to 15 are zero.
+unicast cell and for an unused link.
