@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CONFIG    := signoff/gauley_sch.toml
 RTL       := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all lint bench mutants coverage ci ci-function ci-place ci-constraints ci-floorplan ci-early early signoff clean
+.PHONY: all lint bench mutants coverage ci ci-function ci-delivered ci-place ci-constraints ci-floorplan ci-early early signoff clean
 
 all: bench
 
@@ -41,23 +41,30 @@ coverage:
 -include flow/pictures.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/release_1_2.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# make ci runs the function checks beside the flow, and the three checks of
-# the placed database side by side once global placement ends. The flow keeps
-# the NUM_CORES of make signoff, and the signoff runs take the cores that it
-# leaves. Each job writes its own log under build/ci and prints the tail of
-# that log when it fails. A failed job stops none of the others.
+# make ci runs the function checks of release 1.0 and of the delivered
+# release beside the flow, and the three checks of the placed database side
+# by side once global placement ends. The flow keeps the NUM_CORES of make
+# signoff but uses about two cores until placement ends, and the signoff runs
+# take the cores that it leaves. Each job writes its own log under build/ci
+# and prints the tail of that log when it fails. A failed job stops none of
+# the others.
 CI_JOB         := scripts/ci_job.sh
 GPL_DB         := $(FLOW_DIR)/3_1_gpl.odb
-FUNCTION_CORES ?= 7
+FUNCTION_CORES ?= 6
 EARLY_CORES    ?= 4
+
+# The delivered release: its patched copy and its sign-off configuration
+DELIVERED_SRC    := eco-src
+DELIVERED_CONFIG := $(ECO_CONFIG)
 
 ci:
 	make --no-print-directory --jobs 4 --keep-going --output-sync=line \
-	  ci-function ci-place ci-constraints ci-floorplan ci-early
+	  ci-function ci-delivered ci-place ci-constraints ci-floorplan ci-early
 
 # One run for all function checks, so that lock and design run once. It runs
 # at a lower priority because the flow sets the time of make ci, and the
@@ -65,6 +72,10 @@ ci:
 ci-function:
 	@$(CI_JOB) function nice -n 10 $(SIGNOFF) run $(CONFIG) -j $(FUNCTION_CORES) \
 	  --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+ci-delivered:
+	@$(CI_JOB) delivered bash -c 'make --no-print-directory $(DELIVERED_SRC) && nice -n 10 $(SIGNOFF) run $(DELIVERED_CONFIG) -j $(FUNCTION_CORES) \
+	  --only lock,design,bench,mutants,coverage --out build/signoff-delivered'
 
 # The flow runs in a make of its own, without the jobserver of make ci, as it
 # does under make signoff. The synthesis rule of ORFS names two targets, and
