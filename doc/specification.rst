@@ -641,3 +641,71 @@ Goal                 Bound        Derivation
 Setup slack at SS    at least     Release 1.0's +143.0 ps less 2% of
                      +118 ps      the period
 ===================  ===========  ====================================
+
+15 Release 1.2: reset entry and prefetch depth
+==============================================
+
+15.1 Function
+-------------
+
+Release 1.2 mends three faults of releases 1.0 and 1.1 and adds no function.
+
+* A group-table high word whose transfer completes with OKAY at the edge at
+  which the internal reset asserts is written to every table copy. The
+  enqueue units load the macro's chip and write enables from
+  ``gt_wr_valid`` in the first cycle of the reset as well, since the table
+  keeps its contents through reset (section 9.4 of the Gauley-SCH
+  interface).
+* ``desc_ready`` is cleared at the edge at which the internal reset asserts,
+  because it is also gated by the sequencer's next run state
+  (``slot_run_next``), so that no descriptor is taken while the unit is in
+  reset. The schedule output is reset from its region copy or that copy's
+  next state, so that no discard grant is at the pins in the first cycle of
+  the reset (Gauley-SCH interface, sections 8 and 11).
+* The prefetch stage reads up to MC_WINDOW / 2 ring entries ahead of their
+  lookup (at least 2), so that at MC_WINDOW = 8 it refills eight heads per
+  slot beside the eight ring writes of the burst load (Gauley-SCH
+  interface, section 6.3). At MC_WINDOW = 2 and 4 the depth stays 2 and the
+  logic is unchanged.
+
+Release 1.2 also times ``scan_en`` in the ``shift`` mode: its constraints no
+longer hold the port by case analysis, so its path to the scan enables and
+the clock gates' test enables is timed against the shift budget.
+
+15.2 ECO size
+-------------
+
+The ECO is estimated below from the release 1.1 netlist before it is run.
+These two figures are the release's goals ``cells_added`` and
+``nets_rerouted``.
+
+==========================================  =====  =====
+Part                                        Cells  Nets
+==========================================  =====  =====
+Table enables: OR2 on ``gt_ce`` in 8 IMs,   8      32
+``gt_we`` from ``gt_wr_valid`` (its AND2
+removed)
+``desc_ready``: AND2 with ``running_next``  8      24
+in 8 IMs
+Schedule output reset: inverter, AND2       2      4
+Held nets over the new cells                0      20
+Repair allowance (hold, slew, setup)        16     30
+Total                                       34     110
+==========================================  =====  =====
+
+15.3 ECO flow and sign-off
+--------------------------
+
+The ECO starts from release 1.1's routed database as ``make release-1.1``
+leaves it and follows the flow of section 14.4 with release 1.1's routing
+rounds. Its sign-off configuration has the same limits, a ``[frozen]``
+section against release 1.1's database, and these goals.
+
+===================  ===========  ====================================
+Goal                 Bound        Derivation
+===================  ===========  ====================================
+``cells_added``      at most 34   Section 15.2
+``nets_rerouted``    at most 110  Section 15.2
+Setup slack at SS    at least     Release 1.1's +143.1 ps less 2% of
+                     +118 ps      the period
+===================  ===========  ====================================
