@@ -329,7 +329,7 @@ foreach iterm [$reset_n getITerms] {
 if {$moved == 0} {
   error "release_1_2: region 16's reset copy has no load to move"
 }
-record "Schedule output reset: $moved loads moved from [$reset_n getName] to $sched_reset_n"
+record "Schedule output reset: $moved loads moved from [$reset_n getName] to [$sched_reset_n getName]"
 record "Logic added: [llength $added_cells] cells, [llength $added_nets] nets; removed: [llength $removed_cells] cells ([join $removed_cells {, }])"
 
 # ----------------------------------------------------------------------------
