@@ -211,12 +211,13 @@ The block is timed in the two modes below. Both use a setup uncertainty of
 40 ps, a hold uncertainty of 10 ps, and 5% on-chip variation on cells and nets
 (10% on the SRAM arcs, section 9).
 
-=========  ============  ===========  =======================  =====================
-Mode       Clock period  ``scan_en``  Constraints              Use
-=========  ============  ===========  =======================  =====================
-``func``   1250 ps       0            constraints/func.sdc     Operation and capture
-``shift``  10000 ps      1            constraints/shift.sdc    Scan shift
-=========  ============  ===========  =======================  =====================
+=========  ============  ==============  =======================  =====================
+Mode       Clock period  ``scan_en``     Constraints              Use
+=========  ============  ==============  =======================  =====================
+``func``   1250 ps       0               constraints/func.sdc     Operation and capture
+``shift``  10000 ps      1 (timed from   constraints/shift.sdc    Scan shift
+                         release 1.2)
+=========  ============  ==============  =======================  =====================
 
 The slack of each mode and corner is given in section 10.2, and the paths of
 each port bus against its budget in the timing reports of the hand-off.
@@ -246,9 +247,16 @@ Ports                                             Direction  Budget (ps)  Block'
 ``xsel_*``, ``cmask_*``                           out        450          760
 ``credit_return``                                 in         500          710
 ``ahb_*``                                         in, out    550          660
-``scan_en``, ``scan_in``, ``scan_out``            in, out    625          585
+``scan_in``, ``scan_out``                         in, out    625          585
 Every port in ``shift``                           in, out    4000         5960
 ================================================  =========  ===========  =================
+
+``scan_en`` is static in ``func``, where the constraints hold it low by case
+analysis, so it has no budget there. In releases 1.0 and 1.1 the ``shift``
+constraints hold it high as well, and no path from ``scan_en`` is timed in
+either mode. From release 1.2 the ``shift`` constraints time it against the
+4000 ps budget to the scan enables of the flops and the test enables of the
+clock gates, at setup and hold.
 
 The minimum delay is 0 ps at every port in both modes. In the constraints
 every input is driven by ``BUFx4_ASAP7_75t_L`` and every port carries 5 fF.

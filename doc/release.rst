@@ -1,13 +1,14 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 and 1.1 of Gauley-SCH
+.. release.rst : releases 1.0, 1.1 and 1.2 of Gauley-SCH
 .. ===========================================================================
 
 =============================
 Gauley-SCH release notes
 =============================
 
-Sections 1 to 6 are the notes of release 1.0, and section 7 those of release
-1.1, an ECO on release 1.0's layout.
+Sections 1 to 6 are the notes of release 1.0, section 7 those of release
+1.1, an ECO on release 1.0's layout, and section 8 those of release 1.2, an
+ECO on release 1.1's layout, which is not yet signed off.
 
 1 Release
 =========
@@ -105,6 +106,16 @@ these limits besides.
 * A ``set_load`` that is read after the parasitics is timed wrongly until the
   SPEF is read again. The hand-off scripts read it again, and a chip session
   that reads the block's constraints after its SPEF must do the same.
+* Three faults of the RTL, mended in release 1.2 (section 8.1): a
+  group-table high word that completes with OKAY at the edge at which the
+  internal reset asserts is not written to the table; ``desc_ready`` takes a
+  descriptor at the first edge after the internal reset asserts, and the
+  descriptor is lost; a discard grant can be at the pins in the first cycle
+  of the internal reset. At MC_WINDOW = 8 (not built) the prefetch stage
+  does not refill the head window under the burst load of the Gauley-SCH
+  interface, section 6.3.
+* ``scan_en`` is not timed: both modes hold it by case analysis, although
+  the integration notes give it a budget in each.
 
 5 Open items
 ============
@@ -242,6 +253,8 @@ hold for release 1.1 as well. Besides:
   route then shorted a held net and released it too (one extra rerouted net).
 * The 8 held nets whose wires run over the new cells are routed again rather
   than the new cells being placed clear of them.
+* The faults and the untimed ``scan_en`` of section 4 hold for release 1.1
+  as well.
 
 7.5 Open items
 --------------
@@ -251,3 +264,64 @@ hold for release 1.1 as well. Besides:
   run. Release 1.1 was built on the build folder of release 1.0's clean
   rebuild (run record rebuild-release), whose stages kept their outputs by
   the sha256 of their inputs.
+
+8 Release 1.2
+=============
+
+8.1 Change
+----------
+
+Release 1.2 mends faults of releases 1.0 and 1.1 and adds no function
+(Gauley-SCH specification, section 15).
+
+==============================  ===============================================
+Fault                           Mend
+==============================  ===============================================
+Group high word at reset entry  ``gt_ce`` and ``gt_we`` are loaded from
+lost                            ``gt_wr_valid`` in the reset's first cycle
+                                too, so the write reaches every table copy
+``desc_ready`` one edge late    Also cleared while the sequencer's next run
+at reset entry                  state is low: the last descriptor is taken at
+                                edge 3 (was 4)
+Discard grant in the reset's    The schedule output is reset from its region
+first cycle                     copy or that copy's next state
+Head window not refilled at     Prefetch depth MC_WINDOW / 2, at least 2; no
+MC_WINDOW = 8                   change at MC_WINDOW = 2 (proved)
+``scan_en`` not timed           ``shift`` no longer holds it by case analysis
+==============================  ===============================================
+
+8.2 How it is built
+-------------------
+
+Release 1.2 is an ECO on release 1.1's routed database, by the same rules as
+release 1.1: the RTL, bench and constraint change is ``eco/release_1_2.patch``,
+which make applies after release 1.1's patch to a copy in
+``build/release-1.2/src``; the ECO script is ``eco/release_1_2.tcl`` with
+release 1.1's routing rounds; the targets are in ``eco/release_1_2.mk``; the
+sign-off configuration is ``signoff/gauley_sch-release_1_2.toml`` with the
+same limits, ``[frozen]`` against release 1.1's database and the goals of
+section 15.3 of the specification. The commands are::
+
+    make signoff                                  # release 1.0
+    make release-1.1                              # release 1.1
+    make release-1.2 SIGNOFF_FLAGS=--record       # ECO, GDS, picture, sign-off, own checks
+
+8.3 Verdict
+-----------
+
+Release 1.2 is not signed off. Its bench, mutants and coverage pass on the
+patched copy (run record bench-release-1-2), and its ECO is recorded in run
+record eco-release-1-2. The figures of a signed-off layout are not yet
+available.
+
+8.4 Known limitations and open items
+------------------------------------
+
+* Under the burst load of the Gauley-SCH interface, section 6.3, the head
+  window is still not refilled at MC_WINDOW = 4 and 8 (run record
+  bench-release-1-2, section 3): the burst run of ``make r12-window`` fails
+  there, and the fault is open. The block is built at MC_WINDOW = 2, where
+  the run passes.
+* The hand-off views of release 1.2, with the arrival of ``scan_en`` in
+  ``shift``, are not built.
+

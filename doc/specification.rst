@@ -688,10 +688,17 @@ removed)
 ``desc_ready``: AND2 with ``running_next``  8      24
 in 8 IMs
 Schedule output reset: inverter, AND2       2      4
+Delay cells at scan enables short of hold   2      4
+in ``shift``
 Held nets over the new cells                0      20
 Repair allowance (hold, slew, setup)        16     30
-Total                                       34     110
+Total                                       36     114
 ==========================================  =====  =====
+
+With ``scan_en`` timed in ``shift``, ten scan enables on one net of IM 6,
+next to its SRAMs on late clock leaves, are short of 5 ps of hold at FF on
+release 1.0's database (estimated parasitics), which release 1.1 leaves
+unchanged there. A delay cell on each such net serves its short pins.
 
 15.3 ECO flow and sign-off
 --------------------------
@@ -704,8 +711,8 @@ section against release 1.1's database, and these goals.
 ===================  ===========  ====================================
 Goal                 Bound        Derivation
 ===================  ===========  ====================================
-``cells_added``      at most 34   Section 15.2
-``nets_rerouted``    at most 110  Section 15.2
+``cells_added``      at most 36   Section 15.2
+``nets_rerouted``    at most 114  Section 15.2
 Setup slack at SS    at least     Release 1.1's +143.1 ps less 2% of
                      +118 ps      the period
 ===================  ===========  ====================================

@@ -408,6 +408,43 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Scan enable in shift mode
+# ----------------------------------------------------------------------------
+# The shift constraints now time scan_en, and a few scan enables next to the
+# SRAMs, on late clock leaves, were short of hold at FF (min input delay 0).
+# With the case analysis taken off, the func constraints give the same hold
+# checks from scan_en, and every scan enable short of the hold target gets a
+# delay cell, one for the short pins of each net. Setup from scan_en is timed
+# in shift only, at 10 ns, so it is not judged here.
+set hold_target 5.0
+unset_case_analysis [get_ports scan_en]
+set short_pins {}
+foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max $hold_target \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [$path_end pin]
+  dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  record [format "Scan enable hold at %s: %.1f ps" [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+}
+set delay_cells 0
+unset_dont_use HB1xp67_ASAP7_75t_L
+dict for {net pins} $short_pins {
+  set first [sta::sta_to_db_inst [[get_pins [lindex $pins 0]] instance]]
+  lassign [centre $first] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pins] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_scan_en_hold_$delay_cells -net_name eco_scan_en_hold_net_$delay_cells
+  lappend added_cells eco_scan_en_hold_$delay_cells
+  incr delay_cells
+}
+set_dont_use HB1xp67_ASAP7_75t_L
+foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
+  record [format "Scan enable hold after the delay cells, estimated: %.1f ps at [get_full_name [$path_end pin]]" [expr {[$path_end slack] * 1e12}]]
+}
+set_case_analysis 0 [get_ports scan_en]
+record "Scan enable hold: [dict size $short_pins] nets, [llength [concat {*}[dict values $short_pins]]] pins, $delay_cells delay cells"
+
 # The nets that the ECO left as they were may not be touched, nor the old
 # cells, except those that load a changed net: the resizer cannot buffer a
 # net in front of a load that it may not touch (RSZ-3006).

@@ -69,11 +69,11 @@ reason = "release 1.2 is an ECO on the routed database of release 1.1 (section 1
 # ECO targets (estimates before the run, section 15 of the Gauley-SCH specification)
 [[goal]]
 figure = "cells_added"
-max    = 34
+max    = 36
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 110
+max    = 114
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

@@ -24,6 +24,7 @@ runs/route-release-congestion.png.
 |---|---|---|---|
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
+| 1.2 | not released (sources from commit f94e541) | `make signoff`, `make release-1.1`, then `make release-1.2` | **not signed off**: no sign-off run of its layout yet (see Release 1.2) |
 
 ## Release 1.0
 
@@ -72,6 +73,40 @@ the new scan flops) and on the goal of 190 rerouted nets (197), and one was
 stopped when its released nets had passed that goal. The release notes are
 doc/release.rst, section 7, and the integration notes' section 11 gives what
 changed for the chip.
+
+## Release 1.2
+
+Release 1.2 mends faults of releases 1.0 and 1.1 and adds no function
+(Gauley-SCH specification, section 15; release notes, section 8). It is an
+ECO on release 1.1's routed database by the same rules as release 1.1: the
+RTL, bench and constraint change is `eco/release_1_2.patch`, applied after
+release 1.1's patch to a copy under `build/release-1.2/src`, the ECO script is
+`eco/release_1_2.tcl` with release 1.1's routing rounds, the targets are in
+`eco/release_1_2.mk`, and its sign-off configuration is
+`signoff/gauley_sch-release_1_2.toml` with the same limits, a `[frozen]`
+section against release 1.1's database and its own goals (at most 36 cells
+added and 114 nets rerouted, setup slack at SS of at least +118 ps).
+
+    make release-1.2    # after make signoff and make release-1.1
+
+* A group-table high word whose transfer completes with OKAY at the edge at
+  which the internal reset asserts is now written to every table copy.
+* `desc_ready` now changes to low at the edge at which the internal reset
+  asserts, so no descriptor is taken while the unit is in reset, and no
+  discard grant is at the pins in the reset's first cycle.
+* The prefetch depth is MC_WINDOW / 2, at least 2. At MC_WINDOW = 2, the
+  built size, the enqueue unit is proved equal to release 1.1's but for the
+  mended registers, so this mend needs no layout change.
+* `scan_en` is timed in `shift`, and the ECO adds a delay cell where its
+  scan enables are short of hold.
+
+What stands (run record bench-release-1-2): the sign-off bench passes its 12
+runs on release 1.2's copy and fails on release 1.1's; mutants 30 of 30 and
+19 of 20; coverage 100% of lines and 98.3% of branches. What is open: the
+burst head-supply run still fails at MC_WINDOW = 4 and 8, where the head
+window is not refilled under the burst load of the interface (section 6.3);
+the layout of release 1.2, its sign-off and its hand-off views (see Closed
+and open).
 
 ## Targets and results
 
@@ -160,6 +195,39 @@ Open for release 1.1:
   7.4): a keep-out stays after its held net is released; the layout of
   record needed the sixth and last round that the stage allows.
 
+Release 1.2 is not signed off. Done and committed for it:
+
+* The RTL mends, their tests and the constraint change as
+  `eco/release_1_2.patch` (commit f94e541), with the specification's
+  section 15 and release notes section 8. The bench, mutants and coverage
+  pass on the patched copy, the new checks fail on release 1.1's, and at
+  MC_WINDOW = 2 the enqueue unit is proved equal to release 1.1's but for the
+  three mended registers (run record bench-release-1-2).
+* The ECO script, its targets and sign-off configuration, tried on release
+  1.0's rebuilt database, whose scan-enable and reset nets release 1.1 leaves
+  as they are (run record eco-release-1-2).
+* The interface and integration notes: three false statements corrected
+  (minimum reset pulse, CTRL address, full-cover rule) and the rules that
+  verification needs added (bounds of the descriptor-to-snapshot delay, the
+  unicast limit's lag, credit and register timing, the reset table's edge
+  convention, the AHB reset wait, the streams in reset).
+* `make ci` runs the delivered release's function checks beside release
+  1.0's.
+
+Open for release 1.2:
+
+* The burst head-supply run fails at MC_WINDOW = 4 and 8 on the mended RTL
+  (run record bench-release-1-2, section 3). The deeper prefetch raises the
+  supply at 8 from about 5 to about 6.5 heads per IM and slot, but a depth of
+  8 does no better, so another limit remains, and the fault is open. The
+  block is built at MC_WINDOW = 2, where the run passes.
+* The ECO on release 1.1's database, its whole sign-off run and release run,
+  its own checks and the hand-off views (with the arrival of `scan_en` in
+  `shift`): not done. The ECO needs release 1.1's database, which `make
+  signoff` and `make release-1.1` rebuild in about 6 hours on this machine
+  from an empty build folder, and it was not there at the start of the
+  working session (see run record eco-release-1-2 for how far it got).
+
 Closed for release 1.0 since run signoff-closure:
 
 * The ECO's routing is checked against the held wiring after each round by
@@ -232,9 +300,13 @@ release layout it took 22 minutes at 3 jobs, every hand-off check passed, and
 its reports, insertion-delay file and manifest are committed in `handoff/`.
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the
-function checks (lock, design, bench, mutants, coverage) beside the flow and
-then the checks of the placed database side by side, each job with its own
-log under build/ci. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
+function checks (lock, design, bench, mutants, coverage) of release 1.0's
+configuration and of the delivered release's (release 1.1,
+`signoff/gauley_sch-offer_off.toml` on its patched copy) beside the flow,
+and then the checks of the placed database side by side, each job with its
+own log under build/ci. Release 1.2's function checks are not in CI until it
+is signed off; `make r12-bench r12-mutants r12-coverage r12-window` runs
+them. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
 with an empty HOME and no build folder, passed in 39 minutes (2,356 s) while
 other runs shared the machine, where commit 961efbb took 50 minutes (3,010 s)
 under a similar load (run record ci-time). Synthesis and global placement set
