@@ -310,9 +310,11 @@ section 15.3 of the specification. The commands are::
 -----------
 
 Release 1.2 is not signed off. Its bench, mutants and coverage pass on the
-patched copy (run record bench-release-1-2), and its ECO is recorded in run
-record eco-release-1-2. The figures of a signed-off layout are not yet
-available.
+patched copy (run record bench-release-1-2). Its ECO on release 1.1's
+database left 11 pins over the slew limit on the ``running_next`` tree, and
+the ECO script was mended and run again (run record eco-release-1-2); no
+sign-off run of a release 1.2 layout has been made, so no figure of a
+signed-off layout is available.
 
 8.4 Known limitations and open items
 ------------------------------------

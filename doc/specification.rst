@@ -685,13 +685,13 @@ Part                                        Cells  Nets
 Table enables: OR2 on ``gt_ce`` in 8 IMs,   8      32
 ``gt_we`` from ``gt_wr_valid`` (its AND2
 removed)
-``desc_ready``: AND2 with ``running_next``  8      24
-in 8 IMs
+``desc_ready``: AND2 with ``running_next``  16     32
+and a buffer at its region copy, in 8 IMs
 Schedule output reset: inverter, AND2       2      4
 Delay cells at scan enables short of hold   2      4
 in ``shift``
 Held nets over the new cells                0      20
-Repair allowance (hold, slew, setup)        16     30
+Repair allowance (hold, slew, setup)        8      22
 Total                                       36     114
 ==========================================  =====  =====
 

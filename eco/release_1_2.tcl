@@ -266,11 +266,17 @@ for {set im 0} {$im < 8} {incr im} {
 # ----------------------------------------------------------------------------
 # desc_ready also needs the sequencer's running_next, so that it is low from
 # the edge at which the internal reset asserts. The region's copy of running
-# has running_next on its D pin, next to the unit.
+# has running_next on its D pin, next to the unit. A buffer there drives the
+# long wire to the port flop, which on the running_next net itself broke the
+# slew limit of that tree once extracted (run record eco-release-1-2).
 for {set im 0} {$im < 8} {incr im} {
   set flop [find_inst "u_im\\\[$im\\\].u_enqueue/desc_ready\$_SDFF_PP0_"]
   set region_run [find_inst "u_slot_ctrl/g_region\\\[$im\\\].region_run\$_DFF_P_"]
-  set running_next [next_state $region_run]
+  lassign [centre $region_run] x y
+  set run_buffer [new_cell BUFx4_ASAP7_75t_L eco_run_next_$im $x $y]
+  connect $run_buffer A [next_state $region_run]
+  set running_next [new_net eco_run_next_${im}_y]
+  connect $run_buffer Y $running_next
 
   lassign [centre $flop] x y
   set ready_next [new_cell AND2x2_ASAP7_75t_L eco_desc_ready_$im $x $y]
@@ -419,31 +425,40 @@ global_route -start_incremental
 # in shift only, at 10 ns, so it is not judged here.
 set hold_target 5.0
 unset_case_analysis [get_ports scan_en]
-set short_pins {}
-foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max $hold_target \
-                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-  set pin [$path_end pin]
-  dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-  record [format "Scan enable hold at %s: %.1f ps" [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
-}
-set delay_cells 0
 unset_dont_use HB1xp67_ASAP7_75t_L
-dict for {net pins} $short_pins {
-  set first [sta::sta_to_db_inst [[get_pins [lindex $pins 0]] instance]]
-  lassign [centre $first] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pins] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_scan_en_hold_$delay_cells -net_name eco_scan_en_hold_net_$delay_cells
-  lappend added_cells eco_scan_en_hold_$delay_cells
-  incr delay_cells
+set dbu [$block getDbUnitsPerMicron]
+set delay_cells 0
+set short_total 0
+
+# A delay cell takes load off the net that fed its pins, so the other scan
+# enables of that net arrive earlier: the search repeats until none is short
+for {set search 1} {$search <= 4} {incr search} {
+  set short_pins {}
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -slack_max $hold_target \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [$path_end pin]
+    dict lappend short_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    record [format "Scan enable hold, search %d, at %s: %.1f ps" $search [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+  }
+  if {![dict size $short_pins]} {
+    break
+  }
+  dict for {net pins} $short_pins {
+    set first [sta::sta_to_db_inst [[get_pins [lindex $pins 0]] instance]]
+    lassign [centre $first] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_scan_en_hold_$delay_cells -net_name eco_scan_en_hold_net_$delay_cells
+    incr delay_cells
+    incr short_total [llength $pins]
+  }
 }
 set_dont_use HB1xp67_ASAP7_75t_L
 foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] {
-  record [format "Scan enable hold after the delay cells, estimated: %.1f ps at [get_full_name [$path_end pin]]" [expr {[$path_end slack] * 1e12}]]
+  record [format "Scan enable hold after the delay cells, estimated: %.1f ps at %s" [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
 }
 set_case_analysis 0 [get_ports scan_en]
-record "Scan enable hold: [dict size $short_pins] nets, [llength [concat {*}[dict values $short_pins]]] pins, $delay_cells delay cells"
+record "Scan enable hold: $short_total pins, $delay_cells delay cells"
 
 # The nets that the ECO left as they were may not be touched, nor the old
 # cells, except those that load a changed net: the resizer cannot buffer a

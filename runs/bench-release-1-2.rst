@@ -2,9 +2,9 @@
 .. bench-release-1-2.rst : bench, mutants and coverage of release 1.2
 .. ===========================================================================
 
-=============================================================
+=================================================================
 bench-release-1-2: the reset-entry and prefetch mends on the copy
-=============================================================
+=================================================================
 
 1 Runs
 ======

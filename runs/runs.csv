@@ -39,3 +39,4 @@ drt-proto,9593921,2,route,,,,,,,,router given the fourth attempt's logic databas
 eco-offer-off-5,91499b1,2,eco,143.1,0.0,5.3,,0,,,release 1.1 fifth ECO attempt on release 1.0's final database: fourth attempt's logic database (89 cells added; 179 nets to route incl. 8 held nets over new cells); misses become keep-outs of the next round; 21 keep-outs; 4 held nets released over 6 routing rounds at 12 threads; routing stage 6731 s and 14632 MB; slack from the ECO's own extraction
 signoff-offer-off-5,91499b1,2,signoff,143.1,0.0,3.8,,0,17760,128103,release 1.1 fifth ECO attempt: recorded whole run in func and shift SIGNOFF PASS (29 passed) and --release run SIGNOFF PASS (30 passed incl. record); goals cells_added 89 nets_rerouted 183 setup +143.1 ps at SS; own checks and hand-off checks pass
 bench-release-1-2,f94e541,2,bench,,,,,,,,release 1.2 copy: sign-off bench 12 of 12 pass (reset_phases fails on release 1.1 copy); mutants 30/30 and 19/20; coverage 100% lines 98.3% branches; burst head supply passes at MC_WINDOW 2 and fails at 4 and 8 (HEADS 45.7 to 56.0 per slot at 8 with depth 4 against 38.9 to 46.0 with depth 2); enqueue at MC_WINDOW 2 equal to release 1.1 but for desc_ready gt_ce gt_we
+eco-release-1-2,f94e541+b015975,2,eco,142.9,0.0,5.3,,0,,,release 1.2 ECO on release 1.1 rebuilt database (sha256 97837c56): 23 cells added (18 of the change and 5 scan-enable delay cells) 8 removed; 63 nets to route; 3 routing rounds (9 keep-outs 1 held net released) 2835 s 21268 MB; after the ECO extracted 11 pins over the slew limit on the running_next tree (desc_ready AND2 wires); script mended with a buffer per region copy and run again; slack from the ECO own extraction

@@ -185,12 +185,12 @@ committed for release 1.1:
 Open for release 1.1:
 
 * The record of one clean sequence, `make signoff` and then `make
-  release-1.1` from an empty build folder, with its stage times: not run
-  (its stages add to about 8.5 hours on this machine, longer than a working
-  session). The release 1.1 layout was built by
-  `make eco-layout` and `make release-1.1` on the build folder of the clean
-  rebuild of release 1.0, whose every stage kept its output by the sha256
-  of its inputs.
+  release-1.1`, with its sign-off runs: not run as one sequence. One `make
+  eco-layout` in a clean clone of commit 03940dc with an empty build folder
+  rebuilt release 1.0's and release 1.1's routed databases byte for byte in
+  14,646 s (run record eco-release-1-2, section 1), but the whole sign-off
+  runs of both were not repeated on them; the identical databases stand for
+  them.
 * Weaknesses of the ECO's routing, listed in the release notes (section
   7.4): a keep-out stays after its held net is released; the layout of
   record needed the sixth and last round that the stage allows.
@@ -203,9 +203,15 @@ Release 1.2 is not signed off. Done and committed for it:
   pass on the patched copy, the new checks fail on release 1.1's, and at
   MC_WINDOW = 2 the enqueue unit is proved equal to release 1.1's but for the
   three mended registers (run record bench-release-1-2).
-* The ECO script, its targets and sign-off configuration, tried on release
-  1.0's rebuilt database, whose scan-enable and reset nets release 1.1 leaves
-  as they are (run record eco-release-1-2).
+* The ECO script, its targets and sign-off configuration. On release 1.1's
+  database, rebuilt byte for byte, the ECO added 23 cells (18 of the change,
+  5 delay cells on scan enables short of hold in `shift`), removed 8 and
+  routed in three rounds with one held net released; extracted after it,
+  setup WNS +142.9 ps at SS and hold WNS +5.3 ps at FF, but 11 pins over the
+  slew limit on the `running_next` tree, which the new `desc_ready` gates
+  loaded with long wires. The script now buffers that branch at each region
+  copy, and its run was not finished when this landed (run record
+  eco-release-1-2).
 * The interface and integration notes: three false statements corrected
   (minimum reset pulse, CTRL address, full-cover rule) and the rules that
   verification needs added (bounds of the descriptor-to-snapshot delay, the
@@ -221,12 +227,12 @@ Open for release 1.2:
   supply at 8 from about 5 to about 6.5 heads per IM and slot, but a depth of
   8 does no better, so another limit remains, and the fault is open. The
   block is built at MC_WINDOW = 2, where the run passes.
-* The ECO on release 1.1's database, its whole sign-off run and release run,
-  its own checks and the hand-off views (with the arrival of `scan_en` in
-  `shift`): not done. The ECO needs release 1.1's database, which `make
-  signoff` and `make release-1.1` rebuild in about 6 hours on this machine
-  from an empty build folder, and it was not there at the start of the
-  working session (see run record eco-release-1-2 for how far it got).
+* A layout of release 1.2 without electrical misses, its whole sign-off run
+  and release run, its own checks and the hand-off views (with the arrival of
+  `scan_en` in `shift`): not done. The ECO needs release 1.1's database,
+  which `make signoff` and `make release-1.1` rebuild in about 4 hours from
+  an empty build folder (14,646 s for the layouts), and it was not there at
+  the start of the working session.
 
 Closed for release 1.0 since run signoff-closure:
 
