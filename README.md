@@ -100,7 +100,9 @@ added and 114 nets rerouted, setup slack at SS of at least +118 ps).
 * `scan_en` is timed in `shift`, and the ECO adds a delay cell where its
   scan enables are short of hold.
 
-What stands (run record bench-release-1-2): the sign-off bench passes its 12
+Its figures come from run records bench-release-1-2 (the patch of commit
+f94e541) and eco-release-1-2 (the ECO script of commit b015975). What
+stands (run record bench-release-1-2): the sign-off bench passes its 12
 runs on release 1.2's copy and fails on release 1.1's; mutants 30 of 30 and
 19 of 20; coverage 100% of lines and 98.3% of branches. What is open: the
 burst head-supply run still fails at MC_WINDOW = 4 and 8, where the head
