@@ -162,3 +162,14 @@ region copy, driving the wire to the AND2 (8 cells more, within the goals of
 not in when this record was written, and neither the sign-off run nor the
 own checks were run on any layout of release 1.2.
 
+
+4.4 Third start
+---------------
+
+The logic step took 324 s (7,678 MB): the same 18 cells of the change and 8
+removed, 8 BUFx4 at the region copies of ``running``, and the same 5 delay
+cells on 25 scan enables (+5.3 ps after them at FF, estimated). Placement
+and repair gave 31 cells added and 71 nets to route, with the estimated
+slack unchanged (setup WNS +143.1 ps at SS, hold WNS +5.3 ps at FF) and no
+slew or capacitance miss; the extracted figures after routing decide. The
+routing stage was running when this record was written.
