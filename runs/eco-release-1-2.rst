@@ -171,5 +171,11 @@ removed, 8 BUFx4 at the region copies of ``running``, and the same 5 delay
 cells on 25 scan enables (+5.3 ps after them at FF, estimated). Placement
 and repair gave 31 cells added and 71 nets to route, with the estimated
 slack unchanged (setup WNS +143.1 ps at SS, hold WNS +5.3 ps at FF) and no
-slew or capacitance miss; the extracted figures after routing decide. The
-routing stage was running when this record was written.
+slew or capacitance miss; the extracted figures after routing decide.
+
+Routing, as far as it had gone when this record was written: round 1 routed
+153 nets without router violation, and its check gave 19 misses to 11
+keep-outs with no held net released; round 2 routed 153 nets without router
+violation, and its check left 1 miss, whose held net is released into round
+3. Round 3, the slack and slew after the ECO, the GDS and every sign-off and
+own check of this layout were still to come.
