@@ -45,3 +45,27 @@ gauley_sch-offer_off,setup_slack_ns,0.143126
 gauley_sch-offer_off,synth_cells,125699
 gauley_sch-offer_off,timed_endpoints,76996
 gauley_sch-offer_off,wire_length_um,1.03173e+06
+gauley_sch-release_1_2,bench_cycles,19052
+gauley_sch-release_1_2,bench_mc_heads_per_slot,16
+gauley_sch-release_1_2,bench_mc_heads_per_slot_model,16
+gauley_sch-release_1_2,bench_offoff_sched_latency_cycles,21
+gauley_sch-release_1_2,bench_offoff_uc90_carried_pct,100.13
+gauley_sch-release_1_2,bench_rewrite_ready_low_pct_quiet,1.72
+gauley_sch-release_1_2,bench_rewrite_ready_low_pct_writes,3.08
+gauley_sch-release_1_2,bench_ring_live_max,253
+gauley_sch-release_1_2,bench_sched_latency_cycles,21
+gauley_sch-release_1_2,bench_starvation_wait_slots,4
+gauley_sch-release_1_2,bench_uc90_carried_pct,100.1
+gauley_sch-release_1_2,cell_area_um2,17762.3
+gauley_sch-release_1_2,core_area_um2,49380.7
+gauley_sch-release_1_2,die_area_um2,53374.5
+gauley_sch-release_1_2,excepted_endpoints,4
+gauley_sch-release_1_2,exceptions,5
+gauley_sch-release_1_2,hold_slack_ns,0.002656
+gauley_sch-release_1_2,max_delays_ns,1.25
+gauley_sch-release_1_2,period_ns,1.25
+gauley_sch-release_1_2,power_mw,109.24
+gauley_sch-release_1_2,setup_slack_ns,0.143066
+gauley_sch-release_1_2,synth_cells,124937
+gauley_sch-release_1_2,timed_endpoints,95717
+gauley_sch-release_1_2,wire_length_um,1.03239e+06

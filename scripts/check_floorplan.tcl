@@ -215,8 +215,9 @@ report $ordered "west pin order" "IM0 to IM7 from north to south"
 # ----------------------------------------------------------------------------
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# True when the net is scan_en itself or reaches it through buffers only.
-# Placement repair chains the scan_en buffers over 32 deep, hence the bound.
+# True when the net is scan_en itself or reaches it through non-inverting
+# buffers (BUF*) and hold delay cells (HB*) only. Placement repair chains the
+# scan_en buffers over 32 deep, hence the bound.
 proc from_scan_enable {net} {
   global scan_enable
   for {set depth 0} {$depth < 256} {incr depth} {
@@ -224,7 +225,8 @@ proc from_scan_enable {net} {
       return 1
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {![string match BUF* $driver_master] && ![string match HB* $driver_master]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]

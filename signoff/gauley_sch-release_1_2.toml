@@ -33,6 +33,17 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, two-stage synchronizer in u_reset_sync"
 
+# In shift mode scan_en is no longer held by case analysis (section 15 of the
+# Gauley-SCH specification), so the D input of the synchronizer's first stage
+# is live behind its scan mux; the scheme judges that the raw reset reaches
+# only that chain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "asynchronous reset pin into the two-stage synchronizer u_reset_sync, seen in shift mode now that scan_en is free there"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -64,6 +75,13 @@ reason = "grant bits 1:0 are zero in every grant (section 11.1 of the Gauley-SCH
 [frozen]
 start  = "build/eco/layout/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
+# The ECO removes the gate in front of each enqueue unit's gt_we register,
+# which now takes the group-table write valid directly (section 15 of the
+# Gauley-SCH specification);
+# these eight removals are the change itself, and no other start cell moves.
+except = ["u_im[0].u_enqueue._6740_", "u_im[1].u_enqueue._6747_", "u_im[2].u_enqueue._6747_",
+          "u_im[3].u_enqueue._6747_", "u_im[4].u_enqueue._6747_", "u_im[5].u_enqueue._6747_",
+          "u_im[6].u_enqueue._6747_", "u_im[7].u_enqueue._6819_"]
 reason = "release 1.2 is an ECO on the routed database of release 1.1 (section 15 of the Gauley-SCH specification): the new cells go into free sites, and no cell, pin or edge of release 1.1 moves"
 
 # ECO targets (estimates before the run, section 15 of the Gauley-SCH specification)
