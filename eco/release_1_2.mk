@@ -116,3 +116,17 @@ r12-signoff: r12-synth r12-gds r12-picture
 	exit $$status
 
 release-1.2: r12-signoff
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.2
+# ----------------------------------------------------------------------------
+# make handoff HANDOFF_RELEASE=1.2 builds the views from this layout, with the
+# copy's constraints, so that scan_en is timed in shift.
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_ODB             := $(R12_LAYOUT)/6_final.odb
+HANDOFF_GDS             := $(R12_LAYOUT)/6_final.gds
+HANDOFF_DEF             := $(R12_LAYOUT)/6_final.def
+HANDOFF_SIGNOFF         := build/signoff/gauley_sch-release_1_2
+HANDOFF_SPEF_DIR        := $(HANDOFF_SIGNOFF)/parasitics
+HANDOFF_CONSTRAINTS_DIR := $(R12_SRC)/constraints
+endif

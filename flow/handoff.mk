@@ -11,6 +11,7 @@ HANDOFF_GDS       := build/backend/6_final.gds
 HANDOFF_DEF       := build/backend/6_final.def
 HANDOFF_SIGNOFF   := build/signoff/gauley_sch
 HANDOFF_SPEF_DIR  := $(HANDOFF_SIGNOFF)/parasitics
+HANDOFF_CONSTRAINTS_DIR := constraints
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
 # The timing, model and SDC sessions are independent and run side by side,
@@ -21,9 +22,10 @@ HANDOFF_STA       ?= sta -no_init -no_splash -exit -threads 4
 HANDOFF_NLDM      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) \
-              HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR)
+              HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) \
+              HANDOFF_CONSTRAINTS_DIR=$(HANDOFF_CONSTRAINTS_DIR)
 HANDOFF_SPEFS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_DIR)/$(corner).spef)
-HANDOFF_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+HANDOFF_CONSTRAINTS = $(sort $(wildcard $(HANDOFF_CONSTRAINTS_DIR)/*.sdc $(HANDOFF_CONSTRAINTS_DIR)/*.tcl))
 HANDOFF_SESSION    = flow/handoff_load.tcl $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS)
 
 # Each step runs again only when the sha256 of its inputs or the run name
@@ -57,7 +59,7 @@ handoff-build: handoff-inputs
 	done
 	@rm -rf $(HANDOFF_DIR)/model/constraints && mkdir -p $(HANDOFF_DIR)/model/constraints
 	@for file in $(HANDOFF_CONSTRAINTS); do \
-	  sed '/^[[:space:]]*set_\(driving_cell\|load\)\b/d' $$file > $(HANDOFF_DIR)/model/$$file; \
+	  sed '/^[[:space:]]*set_\(driving_cell\|load\)\b/d' $$file > $(HANDOFF_DIR)/model/constraints/$$(basename $$file); \
 	done
 	@! grep -n '^[^#]*\(set_driving_cell\|set_load\)' $(HANDOFF_DIR)/model/constraints/* || \
 	  { echo "handoff: a set_driving_cell or set_load is left in the model constraints" >&2; exit 1; }

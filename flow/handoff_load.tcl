@@ -7,6 +7,7 @@ set handoff_dir  $::env(HANDOFF_DIR)
 set handoff_run  $::env(HANDOFF_RUN)
 set layout_odb   $::env(HANDOFF_ODB)
 set spef_dir     $::env(HANDOFF_SPEF_DIR)
+set constraints_dir $::env(HANDOFF_CONSTRAINTS_DIR)
 set sram_masters {fakeram_256x64 fakeram7_256x32}
 set_thread_count 4
 
@@ -91,4 +92,17 @@ proc port_slack {port side} {
     return ""
   }
   return [get_property [lindex $ends 0] slack]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The SDC files source each other by paths relative to the folder that holds
+# constraints/, so they are read from there.
+proc read_constraints {mode} {
+  global constraints_dir
+  set root [pwd]
+  cd [file dirname $constraints_dir]
+  read_sdc constraints/$mode.sdc
+  cd $root
 }

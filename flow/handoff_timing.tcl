@@ -13,7 +13,7 @@ read_corner_libraries $corner
 read_layout
 read_parasitics $corner
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_constraints $mode
 
 # The port loads of the constraints are timed wrongly until the SPEF is read
 # again after them
@@ -111,7 +111,7 @@ if {![dict size $budgets]} {
 set report_file $report_dir/timing_${mode}_$corner.rpt
 set out [open $report_file w]
 report_header $out flow/handoff_timing.tcl "Timing of gauley_sch, mode $mode, corner $corner"
-puts $out "# Extracted parasitics $corner.spef, propagated clock, constraints/$mode.sdc. Times in ps."
+puts $out "# Extracted parasitics $corner.spef, propagated clock, $constraints_dir/$mode.sdc. Times in ps."
 puts $out ""
 
 puts $out "Summary"
@@ -306,7 +306,7 @@ while {[llength $queue]} {
 set clock_file $report_dir/clock_$corner.rpt
 set out [open $clock_file w]
 report_header $out flow/handoff_timing.tcl "Clock tree of gauley_sch, corner $corner"
-puts $out "# Extracted parasitics $corner.spef, constraints/func.sdc. The latency of a sink is the mean of its early and late arrival. Times in ps."
+puts $out "# Extracted parasitics $corner.spef, $constraints_dir/func.sdc. The latency of a sink is the mean of its early and late arrival. Times in ps."
 puts $out ""
 
 puts $out "Insertion delay"
