@@ -310,10 +310,15 @@ queue port also takes eight ring writes per slot, the load of the access
 budget in the Gauley-SCH specification (section 5.2). An IM may receive one
 multicast descriptor per port in every slot, as a burst in eight consecutive
 cycles at the same place in each slot, with each cell for one OM over links
-that have credit, so that every head is granted in full in the slot in which
-it is presented. At every snapshot such an IM must present MC_WINDOW heads,
-or all of its live cells accepted 32 or more cycles before the snapshot if
-there are fewer, wherever the burst is placed in the slot.
+that have credit, so that every head can be granted in full in the slot in
+which it is presented. At every snapshot such an IM must present MC_WINDOW
+heads, or all of its live cells accepted 32 or more cycles before the
+snapshot if there are fewer, wherever the burst is placed in the slot.
+
+The matcher's three rounds do not always find that grant. At MC_WINDOW = 4
+and 8 under this load a head can be left without a grant in a slot, and it is
+then presented again at the next snapshot, so HEADS can exceed MC_GRANTS
+(Gauley-SCH release notes, section 8.4).
 
 6.4 Group rewrite while cells are queued
 ----------------------------------------

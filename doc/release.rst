@@ -111,9 +111,9 @@ these limits besides.
   internal reset asserts is not written to the table; ``desc_ready`` takes a
   descriptor at the first edge after the internal reset asserts, and the
   descriptor is lost; a discard grant can be at the pins in the first cycle
-  of the internal reset. At MC_WINDOW = 8 (not built) the prefetch stage
-  does not refill the head window under the burst load of the Gauley-SCH
-  interface, section 6.3.
+  of the internal reset. At MC_WINDOW = 4 and 8 (not built) the prefetch
+  stage does not refill the head window under the burst load of the
+  Gauley-SCH interface, section 6.3.
 * ``scan_en`` is not timed: both modes hold it by case analysis, although
   the integration notes give it a budget in each.
 
@@ -285,8 +285,9 @@ at reset entry                  state is low: the last descriptor is taken at
                                 edge 3 (was 4)
 Discard grant in the reset's    The schedule output is reset from its region
 first cycle                     copy or that copy's next state
-Head window not refilled at     Prefetch depth MC_WINDOW / 2, at least 2; no
-MC_WINDOW = 8                   change at MC_WINDOW = 2 (proved)
+Head window not refilled at     Ring reads run up to MC_WINDOW - 2 cells
+MC_WINDOW = 4 and 8             ahead of window room; no change at
+                                MC_WINDOW = 2 (proved)
 ``scan_en`` not timed           ``shift`` no longer holds it by case analysis
 ==============================  ===============================================
 

@@ -642,8 +642,8 @@ Setup slack at SS    at least     Release 1.0's +143.0 ps less 2% of
                      +118 ps      the period
 ===================  ===========  ====================================
 
-15 Release 1.2: reset entry and prefetch depth
-==============================================
+15 Release 1.2: reset entry and prefetch read-ahead
+===================================================
 
 15.1 Function
 -------------
@@ -662,11 +662,14 @@ Release 1.2 mends three faults of releases 1.0 and 1.1 and adds no function.
   reset. The schedule output is reset from its region copy or that copy's
   next state, so that no discard grant is at the pins in the first cycle of
   the reset (Gauley-SCH interface, sections 8 and 11).
-* The prefetch stage reads up to MC_WINDOW / 2 ring entries ahead of their
-  lookup (at least 2), so that at MC_WINDOW = 8 it refills eight heads per
-  slot beside the eight ring writes of the burst load (Gauley-SCH
-  interface, section 6.3). At MC_WINDOW = 2 and 4 the depth stays 2 and the
-  logic is unchanged.
+* The prefetch stage reads ring entries up to MC_WINDOW - 2 cells ahead of
+  free window entries, into a fetch buffer of MC_WINDOW entries, and a
+  prefetch lookup waits until a window entry will be free for its result
+  while descriptor lookups use the group-table port. The cells behind the
+  next heads are then read before the commit frees their entries, because
+  after the commit too few cycles are left for MC_WINDOW reads beside the
+  eight ring writes of the burst load (Gauley-SCH interface, section 6.3).
+  At MC_WINDOW = 2 nothing is read ahead and the logic is unchanged.
 
 Release 1.2 also times ``scan_en`` in the ``shift`` mode: its constraints no
 longer hold the port by case analysis, so its path to the scan enables and

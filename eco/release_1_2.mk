@@ -50,7 +50,7 @@ r12-coverage: r12-src
 # sign-off bench builds the design at its own default only
 R12_WINDOWS ?= 2 4 8
 r12-window: r12-src build/models/fakeram.v
-	cd $(R12_SRC) && MODELS=$(CURDIR)/build/models WINDOWS="$(R12_WINDOWS)" bash tb/burst_window.sh $(CURDIR)/$(R12_DIR)/window
+	cd $(R12_SRC) && MODELS=$(CURDIR)/build/models WINDOWS="$(R12_WINDOWS)" bash tb/burst_window.sh $(CURDIR)/$(R12_DIR)/window +keep_going
 
 # At MC_WINDOW = 2 the deeper prefetch changes no logic: release 1.2's enqueue
 # unit equals release 1.1's but for the three mended registers

@@ -67,7 +67,7 @@ index b4cc863..ec3460a 100644
      .slot_cycle    (slot_cycle[REG_EAST]),
      .scan_en       (scan_en),
 diff --git a/rtl/gsch_enqueue.sv b/rtl/gsch_enqueue.sv
-index 1a66a87..e6e5631 100644
+index 1a66a87..b8c8fbb 100644
 --- a/rtl/gsch_enqueue.sv
 +++ b/rtl/gsch_enqueue.sv
 @@ -9,6 +9,7 @@ module gsch_enqueue
@@ -78,18 +78,21 @@ index 1a66a87..e6e5631 100644
    input  logic [3:0]                            slot_cycle,
    input  logic                                  scan_en,
    input  logic                                  desc_valid,
-@@ -55,7 +56,9 @@ module gsch_enqueue
+@@ -55,8 +56,11 @@ module gsch_enqueue
    localparam int SLOT_WIDTH          = $clog2(SLOTS);
    localparam int COUNT_WIDTH         = $clog2(SLOTS + 1);
    localparam int BUFFER_DEPTH        = 4;
 -  localparam int FETCH_DEPTH         = 2;
-+  localparam int FETCH_DEPTH         = (W / 2 > 2) ? W / 2 : 2;
+-  localparam int DISCARD_DEPTH       = W;
++  localparam int FETCH_DEPTH         = W;
 +  localparam int FETCH_PTR_WIDTH     = $clog2(FETCH_DEPTH);
 +  localparam int FETCH_COUNT_WIDTH   = $clog2(FETCH_DEPTH + 1);
-   localparam int DISCARD_DEPTH       = W;
++  localparam int READ_AHEAD          = W - 2;
++  localparam int DISCARD_DEPTH       = W + READ_AHEAD;
    localparam int DISCARD_COUNT_WIDTH = $clog2(DISCARD_DEPTH + 1);
    localparam int LIVE_LIMIT          = 248;
-@@ -224,31 +227,33 @@ module gsch_enqueue
+ 
+@@ -224,31 +228,33 @@ module gsch_enqueue
    // --------------------------------------------------------------------------
    // Group-table port
    // --------------------------------------------------------------------------
@@ -104,14 +107,14 @@ index 1a66a87..e6e5631 100644
 -  logic [7:0]                   fetch_group;
 -  logic                         gt_wdata_clk;
 +  // Order of priority: AHB table write, prefetch lookup, descriptor lookup.
-+  // Up to FETCH_DEPTH ring entries are read ahead of their prefetch lookup,
-+  // each about four cycles from ring read to lookup, so that the prefetch
-+  // stage refills MC_WINDOW heads per slot beside eight ring writes.
++  // A prefetch lookup also waits for a window entry to take its result, and
++  // descriptor lookups use the port meanwhile.
 +  logic [FETCH_DEPTH-1:0][18:0]   fetch_entry;
 +  logic [FETCH_PTR_WIDTH-1:0]     fetch_head;
 +  logic [FETCH_PTR_WIDTH-1:0]     fetch_tail;
 +  logic [FETCH_COUNT_WIDTH-1:0]   fetch_count;
 +  logic                           fetch_lookup;
++  logic                           fetch_room;
 +  logic [2:0]                     fetch_src;
 +  logic [7:0]                     fetch_fanout;
 +  logic [7:0]                     fetch_group;
@@ -122,8 +125,8 @@ index 1a66a87..e6e5631 100644
    assign fetch_group  = fetch_entry[fetch_head][7:0];
 -  assign fetch_lookup = ~gt_wr_valid & (fetch_count != 2'd0);
 -  assign lookup_issue = ~gt_wr_valid & (fetch_count == 2'd0) & (buffer_count != 3'd0);
-+  assign fetch_lookup = ~gt_wr_valid & (fetch_count != '0);
-+  assign lookup_issue = ~gt_wr_valid & (fetch_count == '0) & (buffer_count != 3'd0);
++  assign fetch_lookup = ~gt_wr_valid & (fetch_count != '0) & fetch_room;
++  assign lookup_issue = ~gt_wr_valid & ~fetch_lookup & (buffer_count != 3'd0);
  
 +  // A table write reaches the macro in the first cycle of the internal reset
 +  // too. The AHB slave completes a high-word write with OKAY up to the edge at
@@ -142,17 +145,36 @@ index 1a66a87..e6e5631 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -341,7 +346,7 @@ module gsch_enqueue
+@@ -330,7 +336,11 @@ module gsch_enqueue
+   // --------------------------------------------------------------------------
+   // Multicast-queue port
+   // --------------------------------------------------------------------------
+-  // Ring writes have priority over prefetch reads
++  // Ring writes have priority over prefetch reads. A read may run up to
++  // READ_AHEAD cells ahead of window room and wait in the fetch buffer, so
++  // that the cells behind the next heads are read before the commit frees
++  // their entries. After the commit too few cycles are left for MC_WINDOW
++  // reads beside the eight ring writes of a slot.
+   logic [2:0]               ring_read_valid;
+   logic [1:0]               ring_reads_pending;
+   logic [COUNT_WIDTH-1:0]   window_count;
+@@ -341,8 +351,8 @@ module gsch_enqueue
  
    assign ring_read = ~ring_write
                     & (read_ptr != write_ptr)
 -                   & ({1'b0, ring_reads_pending} + {1'b0, fetch_count} < 3'(FETCH_DEPTH))
+-                   & ({1'b0, window_count} + {1'b0, fetch_inflight} < (COUNT_WIDTH+1)'(SLOTS))
 +                   & (32'(ring_reads_pending) + 32'(fetch_count) < FETCH_DEPTH)
-                    & ({1'b0, window_count} + {1'b0, fetch_inflight} < (COUNT_WIDTH+1)'(SLOTS))
++                   & ({1'b0, window_count} + {1'b0, fetch_inflight} < (COUNT_WIDTH+1)'(SLOTS + READ_AHEAD))
                     & (32'(fetch_inflight) + 32'(discard_count) < DISCARD_DEPTH);
  
-@@ -390,13 +395,13 @@ module gsch_enqueue
-   // Ring entries wait here for the group-table port
+   always_ff @(posedge clk) begin
+@@ -387,16 +397,20 @@ module gsch_enqueue
+     end
+   end
+ 
+-  // Ring entries wait here for the group-table port
++  // Ring entries wait here for the group-table port and a window entry
    always_ff @(posedge clk) begin
      if (core_rst) begin
 -      fetch_head  <= 1'b0;
@@ -164,13 +186,46 @@ index 1a66a87..e6e5631 100644
 -      fetch_head  <= fetch_head ^ fetch_lookup;
 -      fetch_tail  <= fetch_tail ^ ring_read_valid[2];
 -      fetch_count <= fetch_count + 2'(ring_read_valid[2]) - 2'(fetch_lookup);
-+      fetch_head  <= fetch_head + FETCH_PTR_WIDTH'(fetch_lookup);
-+      fetch_tail  <= fetch_tail + FETCH_PTR_WIDTH'(ring_read_valid[2]);
++      if (fetch_lookup) begin
++        fetch_head <= (32'(fetch_head) == FETCH_DEPTH - 1) ? '0 : fetch_head + 1'b1;
++      end
++      if (ring_read_valid[2]) begin
++        fetch_tail <= (32'(fetch_tail) == FETCH_DEPTH - 1) ? '0 : fetch_tail + 1'b1;
++      end
 +      fetch_count <= fetch_count + FETCH_COUNT_WIDTH'(ring_read_valid[2]) - FETCH_COUNT_WIDTH'(fetch_lookup);
      end
    end
  
-@@ -790,9 +795,11 @@ module gsch_enqueue
+@@ -461,6 +475,28 @@ module gsch_enqueue
+ 
+   assign slot_free = ~slot_used & ~slot_held;
+ 
++  // Room for a prefetch lookup
++  // Held slots are released at the end of cycle 3, so a lookup in cycles 1 to
++  // 3, whose result arrives three cycles later, counts them as free. Without
++  // read-ahead a ring read is issued only with a window entry free for it.
++  logic [SLOTS-1:0]       slot_free_at_append;
++  logic [COUNT_WIDTH-1:0] free_at_append;
++  logic [1:0]             fetch_lookups;
++
++  assign slot_free_at_append = slot_free | (slot_held & {SLOTS{(slot_cycle >= 4'd1) && (slot_cycle <= 4'd3)}});
++  assign fetch_lookups       = 2'(lookup_valid[0] & lookup_fetch[0])
++                             + 2'(lookup_valid[1] & lookup_fetch[1])
++                             + 2'(lookup_valid[2] & lookup_fetch[2]);
++
++  always_comb begin
++    free_at_append = '0;
++    for (int s = 0; s < SLOTS; s++) begin
++      free_at_append = free_at_append + COUNT_WIDTH'(slot_free_at_append[s]);
++    end
++  end
++
++  assign fetch_room = (READ_AHEAD == 0) || (32'(free_at_append) > 32'(fetch_lookups));
++
+   always_comb begin
+     slot_alloc  = '0;
+     alloc_index = '0;
+@@ -790,9 +826,11 @@ module gsch_enqueue
    // --------------------------------------------------------------------------
    // Descriptor ready
    // --------------------------------------------------------------------------
@@ -211,10 +266,10 @@ index 866f51f..1f5130c 100644
      reset_active <= reset_next;
 diff --git a/tb/burst_window.sh b/tb/burst_window.sh
 new file mode 100755
-index 0000000..7d70bef
+index 0000000..9c2409f
 --- /dev/null
 +++ b/tb/burst_window.sh
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,52 @@
 +#!/bin/bash
 +# ============================================================================
 +# burst_window.sh : burst head supply run at each MC_WINDOW
@@ -259,7 +314,8 @@ index 0000000..7d70bef
 +    > "$dir/build.log" 2>&1
 +
 +  "$dir/obj/bench" +verilator+seed+1 +test=burst +period_ns=1.25 "${@:2}" > "$dir/run.log" 2>&1 || true
-+  grep -E "^burst at|^ERROR" "$dir/run.log" | head -20 || true
++  grep -E "^burst|^ERROR" "$dir/run.log" | head -20 || true
++  grep -E "^burst: " "$dir/run.log" || true
 +  echo "MC_WINDOW $window: $(grep -E 'BENCH (PASS|FAIL)' "$dir/run.log" | tail -1)"
 +  if grep -q "BENCH FAIL" "$dir/run.log" || ! grep -q "BENCH PASS" "$dir/run.log"; then
 +    failed=1
@@ -267,7 +323,7 @@ index 0000000..7d70bef
 +done
 +exit $failed
 diff --git a/tb/gauley_sch_tb.sv b/tb/gauley_sch_tb.sv
-index 449e33e..2982fcf 100644
+index 449e33e..55d29d2 100644
 --- a/tb/gauley_sch_tb.sv
 +++ b/tb/gauley_sch_tb.sv
 @@ -107,6 +107,7 @@ module gauley_sch_tb;
@@ -295,16 +351,30 @@ index 449e33e..2982fcf 100644
        string seen_text     = r.error ? "ERROR" : "OKAY";
        string expected_text = expected ? "ERROR" : "OKAY";
        report_error($sformatf("AHB %s 0x%03h: response %s, expected %s", r.write ? "write" : "read", r.address,
-@@ -500,6 +502,8 @@ module gauley_sch_tb;
+@@ -500,6 +502,9 @@ module gauley_sch_tb;
    longint   cells_in_slot  = 0;
    bit       supply_check   = 1'b0;
    longint   supply_slots   = 0;
 +  longint   last_discard   = -1;
 +  int       supply_fewest  = 99;
++  int       supply_expected[longint];
  
    // A cell waiting this long is past the queue and the prefetch stage (section 6.3)
    localparam int SUPPLY_AGE = 32;
-@@ -522,6 +526,9 @@ module gauley_sch_tb;
+@@ -507,10 +512,12 @@ module gauley_sch_tb;
+   // Every head of the steady load is granted in full, so the multicast grants
+   // of an IM count the heads that it presented
+   function automatic void check_supply(longint snap);
++    supply_expected[snap] = 0;
+     for (int i = 0; i < NUM_IM; i++) begin
+       int waiting  = model.waiting_cells(i, snap, SUPPLY_AGE);
+       int expected = (waiting < model.window) ? waiting : model.window;
+       int granted  = 0;
++      supply_expected[snap] += expected;
+       for (int j = 0; j < 8; j++) begin
+         if (capture_valid[i][j] && capture_grant[i][j][15]) begin
+           granted++;
+@@ -522,6 +529,9 @@ module gauley_sch_tb;
        end
        if (expected == model.window) begin
          supply_slots++;
@@ -314,7 +384,7 @@ index 449e33e..2982fcf 100644
        end
      end
    endfunction
-@@ -559,8 +566,8 @@ module gauley_sch_tb;
+@@ -559,8 +569,8 @@ module gauley_sch_tb;
  
      // Reset entry and exit
      if (in_reset) begin
@@ -325,7 +395,7 @@ index 449e33e..2982fcf 100644
        end
        if (entry_checks && c >= entry_cycle + 4 && desc_ready != 8'h00 && !ready_fell) begin
          report_error($sformatf("desc_ready %02h at edge %0d of the reset entry, low from edge 4 (section 8)", desc_ready, c - entry_cycle));
-@@ -638,8 +645,22 @@ module gauley_sch_tb;
+@@ -638,8 +648,22 @@ module gauley_sch_tb;
        first_expected = -1;
      end
  
@@ -350,7 +420,7 @@ index 449e33e..2982fcf 100644
        for (int i = 0; i < NUM_IM; i++) begin
          capture_valid[i][beat] = grant_valid[i];
          capture_grant[i][beat] = grant_data[16*i +: 16];
-@@ -665,6 +686,7 @@ module gauley_sch_tb;
+@@ -665,6 +689,7 @@ module gauley_sch_tb;
              report_error($sformatf("IM %0d beat %0d carries %04h, only discard grants allowed (section 11.1)", i, beat, g));
            end else begin
              model.discard(i, int'(g[11:4]), c);
@@ -358,7 +428,7 @@ index 449e33e..2982fcf 100644
            end
          end
        end
-@@ -677,11 +699,6 @@ module gauley_sch_tb;
+@@ -677,11 +702,6 @@ module gauley_sch_tb;
          report_error($sformatf("stream data outside a slot: grant_valid %02h select %08h mask %016h", grant_valid, xsel_data, cmask_data));
        end
      end
@@ -370,7 +440,7 @@ index 449e33e..2982fcf 100644
    endfunction
  
    // ==========================================================================
-@@ -695,6 +712,7 @@ module gauley_sch_tb;
+@@ -695,6 +715,7 @@ module gauley_sch_tb;
      if (c == reset_fall_at) begin
        rst_n       = 1'b0;
        entry_cycle = c;
@@ -378,7 +448,7 @@ index 449e33e..2982fcf 100644
        exit_cycle  = -1;
        in_reset    = 1'b1;
        ready_fell  = 1'b0;
-@@ -1611,6 +1629,185 @@ module gauley_sch_tb;
+@@ -1611,6 +1632,185 @@ module gauley_sch_tb;
      finish_run($sformatf(", largest count %0d, returns in a commit cycle %0d", model.max_count, commit_returns));
    endtask
  
@@ -564,7 +634,7 @@ index 449e33e..2982fcf 100644
    // ==========================================================================
    // Run: reset at every phase of the slot
    // ==========================================================================
-@@ -1659,6 +1856,8 @@ module gauley_sch_tb;
+@@ -1659,6 +1859,8 @@ module gauley_sch_tb;
        check_registers();
        start_block();
      end
@@ -573,7 +643,7 @@ index 449e33e..2982fcf 100644
      uc_load = 0.5;
      mc_load = 0.1;
      wait_slots(20);
-@@ -2089,6 +2288,111 @@ module gauley_sch_tb;
+@@ -2089,6 +2291,145 @@ module gauley_sch_tb;
      finish_run($sformatf(", exact slots %0d", model.uc_exact_slots));
    endtask
  
@@ -584,14 +654,18 @@ index 449e33e..2982fcf 100644
 +  // same bench can be built against the RTL at each accepted window size.
 +  // IM i sends group 200 + i, whose ports are all in OM i, from ports 0 to 7
 +  // in cycles p to p + 7 of ten slots in a row. Each credit comes back 3
-+  // cycles after its cell and every limit is 63, so every head is granted in
-+  // full and the multicast grants of a slot count the heads presented.
++  // cycles after its cell and every limit is 63, so every head can be granted
++  // in full, and the multicast grants of a slot then count the heads
++  // presented. The matcher's three rounds do not always find those grants at
++  // MC_WINDOW = 4 and 8, and the grant checks then fail.
++  // HEADS is also read in every slot of the burst, and its rise at each
++  // snapshot must reach the sum over IMs of the heads that section 6.3 asks
++  // for. That sum check does not rest on the grants, but one IM that
++  // presents more than it must can hide another's shortfall.
 +  task automatic run_burst();
 +    int        load_slots = 10;
 +    int        waited;
-+    bit [31:0] slots_before;
 +    bit [31:0] heads_before;
-+    bit [31:0] slots_after;
 +    bit [31:0] heads_after;
 +    bit [31:0] heads_total;
 +    bit [31:0] grants_total;
@@ -599,6 +673,11 @@ index 449e33e..2982fcf 100644
 +    real       rise_low   = 1.0e9;
 +    int        fewest_low = 99;
 +    int        late_total = 0;
++    longint    heads_cycles[$];
++    bit [31:0] heads_values[$];
++    bit [31:0] heads_read;
++    int        heads_checked = 0;
++    int        heads_short   = 0;
 +
 +    bring_up();
 +    for (int i = 0; i < NUM_IM; i++) begin
@@ -629,15 +708,20 @@ index 449e33e..2982fcf 100644
 +      while (stable_cycle < base + 16*4 || phase_of(stable_cycle) != 4) begin
 +        @(posedge clk);
 +      end
-+      ahb_read('h010, slots_before);
-+      ahb_read('h020, heads_before);
-+      wait_slots(load_slots - 4);
-+      while (phase_of(stable_cycle) != 4) begin
++      heads_cycles.delete();
++      heads_values.delete();
++      for (int s = 0; s <= load_slots - 4; s++) begin
++        while (phase_of(stable_cycle) != 4) begin
++          @(posedge clk);
++        end
++        heads_cycles.push_back(stable_cycle);
++        ahb_read('h020, heads_read);
++        heads_values.push_back(heads_read);
 +        @(posedge clk);
 +      end
-+      ahb_read('h010, slots_after);
-+      ahb_read('h020, heads_after);
-+      rise = real'(heads_after - heads_before) / real'(slots_after - slots_before);
++      heads_before = heads_values[0];
++      heads_after  = heads_values[heads_values.size() - 1];
++      rise = real'(heads_after - heads_before) / real'(heads_values.size() - 1);
 +      if (rise < rise_low) begin
 +        rise_low = rise;
 +      end
@@ -653,6 +737,25 @@ index 449e33e..2982fcf 100644
 +      end
 +      if (supply_fewest < fewest_low) begin
 +        fewest_low = supply_fewest;
++      end
++
++      // Heads presented at each snapshot between two reads of HEADS, once
++      // the supply figure of the last one is in
++      wait_slots(2);
++      for (int k = 0; k + 1 < heads_values.size(); k++) begin
++        longint snap = snapshot_after(heads_cycles[k]);
++        int     rose = int'(heads_values[k + 1] - heads_values[k]);
++        if (heads_cycles[k + 1] - heads_cycles[k] != 16) begin
++          report_error($sformatf("burst at cycle %0d: HEADS read %0d cycles after the previous read, expected 16",
++                                 place, heads_cycles[k + 1] - heads_cycles[k]));
++        end else if (!supply_expected.exists(snap)) begin
++          report_error($sformatf("burst at cycle %0d: no supply figure for the snapshot at cycle %0d", place, snap));
++        end else if (rose < supply_expected[snap]) begin
++          report_error($sformatf("burst at cycle %0d: HEADS rose by %0d at the snapshot of cycle %0d, expected at least %0d (section 6.3)",
++                                 place, rose, snap, supply_expected[snap]));
++          heads_short++;
++        end
++        heads_checked++;
 +      end
 +
 +      // Descriptors that desc_ready held back move the burst out of place
@@ -675,6 +778,7 @@ index 449e33e..2982fcf 100644
 +      report_error($sformatf("HEADS reads %0d and MC_GRANTS %0d, so some head was presented and not granted in full (section 6.3)",
 +                             heads_total, grants_total));
 +    end
++    $display("burst: HEADS checked at %0d snapshots, %0d short of the heads that section 6.3 asks for", heads_checked, heads_short);
 +    $display("FIGURE burst_heads_rise_min %.1f", rise_low);
 +    drain(100);
 +    check_registers();
@@ -685,7 +789,7 @@ index 449e33e..2982fcf 100644
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -2125,6 +2429,7 @@ module gauley_sch_tb;
+@@ -2125,6 +2466,7 @@ module gauley_sch_tb;
        "ring":         begin watchdog_at = 60000;  run_ring();          end
        "framing":      begin watchdog_at = 20000;  run_framing();       end
        "mixed":        begin watchdog_at = 60000;  run_mixed();         end

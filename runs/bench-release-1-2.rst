@@ -107,14 +107,83 @@ comparison of HEADS with MC_GRANTS passes, was not settled. The rule's load
 assumes that every head is granted in full, so the run cannot yet tell
 whether a depth of 4 alone meets the rule under that assumption.
 
-4 Not done, weaknesses
+4 Prefetch read-ahead
+=====================
+
+A trace of IM 0 at MC_WINDOW = 8, in a scratch copy with probes, settled the
+limit. A ring read was issued only while the window count plus the cells in
+flight stayed under 2 x MC_WINDOW entries, so a cell held a window entry from
+the moment it was read. To present MC_WINDOW heads at a snapshot the window
+must be full at the commit before it, so no read for the next heads could
+start before the commit in cycle 13. A read reaches the window 7 cycles later
+and no entry is free before the held slots are released after cycle 3, so
+the next snapshot's reads had to fit into cycles 14 to 6 of the queue port,
+where the ring writes have priority. Depending on the burst's place, the
+writes took most of those cycles: in the slot from cycle 219 the port made
+10 writes and 6 reads, and the snapshot of slot 235 presented 5 heads with 8
+cells 32 cycles old or more. A deeper fetch buffer could not help, since the
+same condition held back the reads that would fill it.
+
+The mend lets ring reads run up to MC_WINDOW - 2 cells ahead of window room,
+into a fetch buffer of MC_WINDOW entries. A prefetch lookup waits until a
+window entry will be free when its result arrives (free entries, held ones
+counted as free from cycle 1, less the lookups in flight), and descriptor
+lookups take the group-table port meanwhile. The discard queue grows to
+2 x MC_WINDOW - 2 entries, and the fetch pointers wrap at the buffer's depth,
+which the depth of MC_WINDOW / 2 did not do at 6 and 7. At MC_WINDOW = 2
+nothing is read ahead: ``make r12-prefetch-equiv`` still proves the enqueue
+unit equal to release 1.1's but for ``desc_ready``, ``gt_ce`` and ``gt_we``.
+
+The burst run now also reads HEADS in every slot of each burst and checks
+its rise at each snapshot against the sum over IMs of the heads that the
+rule asks for. That check rests on the HEADS register, not on the grants.
+It fails before the mend and passes after it (``tb/burst_window.sh`` with
+``+keep_going``):
+
+=========  =================================  ===============================
+MC_WINDOW  Before (release 1.2 copy of        After (read-ahead)
+           commit f94e541)
+=========  =================================  ===============================
+2          16.0 heads per slot, 0 of 96       16.0, 0 of 96 short, BENCH PASS
+           snapshots short, BENCH PASS
+4          22 of 96 snapshots short, 271      32.0 at every place, 0 of 96
+           errors                             short; 1 error
+8          19 of 96 snapshots short, 260      64.0 at most places, 0 of 96
+           errors                             short; 49 errors
+=========  =================================  ===============================
+
+The errors left after the mend are the grant checks. At MC_WINDOW = 4, HEADS
+ends 8 over MC_GRANTS (10,248 against 10,240): one head per IM is not
+granted in the first full slot of the run. At MC_WINDOW = 8, 48 snapshots
+grant 7 heads where 8 were presented. Each is the matcher, not the enqueue
+unit: in the first burst after reset every uplink's grant pointer is equal,
+so the three request-grant-accept rounds match 3, then 4, 5, 6, 7 and 8 of
+the 8 heads in successive slots, and later a slot with fewer heads moves the
+pointers so that the rounds sometimes match 7 of 8. The head left over is
+presented again, and the next cell of the same port then waits behind it
+(interface, section 5.3). The rule's load assumes that every head is granted
+in full; the interface's section 6.3 now says that the three rounds do not
+always find those grants at MC_WINDOW = 4 and 8.
+
+The sign-off bench's 12 runs passed on the mended copy at MC_WINDOW = 2, and
+also at 4 and 8 but for ``mcast_cover``, which failed at both before the mend,
+passes at 4 after it, and at 8 still fails on 25 grants of one head fewer
+than presented.
+
+5 Not done, weaknesses
 ======================
 
-* The burst run fails at MC_WINDOW = 4 and 8 on release 1.2's copy. It stays
-  in, as a listed miss of ``make r12-window``, and the fault is open.
-* The burst run counts granted heads, not presented ones, since the pins
-  show only grants and the HEADS sum over all IMs. Where a presented head is
-  not granted it is stricter than the rule.
+* The burst run fails at MC_WINDOW = 4 and 8 on release 1.2's copy, on its
+  grant checks (section 4). It stays in, as a listed miss of ``make
+  r12-window``. The matcher's shortfall at 4 and 8 is not mended.
+* The grant checks count granted heads, not presented ones, so where a
+  presented head is not granted they are stricter than the rule. The HEADS
+  check is a sum over IMs, so one IM that presents more than it must can
+  hide another's shortfall; under the symmetric burst load each IM must
+  present a full window for the sum to be met.
+* The read-ahead adds a count of free window entries in front of the
+  group-table port's enables. Its timing at MC_WINDOW above 2 was not
+  checked, and windows of 3, 5, 6 and 7 were not run.
 * The bench stops at its first error, so on release 1.1's copy the group
   write and stream checks fail only with ``+keep_going``, after the
   desc_ready check.
