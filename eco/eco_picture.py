@@ -3,7 +3,7 @@
 # ============================================================================
 # ECO_PICTURE_START=START.odb ECO_PICTURE_DB=FINAL.odb ECO_PICTURE_CELLS=FILE.txt
 #   openroad -python -no_splash -threads 2 eco/eco_picture.py
-# klayout -z -nc -rx -r eco/eco_picture.py -rd cells=FILE.txt -rd png=FILE.png -rd run=NAME
+# klayout -z -nc -rx -r eco/eco_picture.py -rd cells=FILE.txt -rd png=FILE.png -rd run=NAME [-rd release=1.2]
 #
 # The same file serves both steps. OpenROAD's Python can import pya as well,
 # so the step is told by odb, which only OpenROAD's Python has.
@@ -211,14 +211,27 @@ def dump():
 # ----------------------------------------------------------------------------
 # Step 2, KLayout
 # ----------------------------------------------------------------------------
-# Groups in drawing order, matched by name in MATCH_ORDER
-GROUPS = [
-    ("other",   r"",                          "#2ca02c", "Other new cells (repair, hold)"),
-    ("logic",   r"^eco_",                     "#ff7f0e", "Other ECO logic, eco_offer_*"),
-    ("gate",    r"^eco_offer_gate_[0-9]+$",   "#d62728", "AND2 on cm_blocked, eco_offer_gate_N"),
-    ("enable",  r"^eco_offer_enable_buf_",    "#1f77b4", "Enable buffers, eco_offer_enable_buf_N"),
-    ("flop",    r"^u_ahb_regs/offer_off",     "#b000b0", "Flops u_ahb_regs/offer_off, offer_off_slot"),
-]
+# Groups in drawing order, matched by name in MATCH_ORDER, for each release
+# (-rd release=1.2; release 1.1's by default)
+RELEASE = globals().get("release", "1.1")
+if RELEASE == "1.2":
+    GROUPS = [
+        ("other",   r"",                          "#2ca02c", "Other new cells (repair)"),
+        ("logic",   r"^eco_",                     "#ff7f0e", "Table enables and schedule reset, eco_table_*, eco_sched_*"),
+        ("gate",    r"^eco_desc_ready_[0-9]+$",   "#d62728", "AND2 on desc_ready, eco_desc_ready_N"),
+        ("enable",  r"^eco_run_next_[0-9]+$",     "#1f77b4", "Run-state buffers, eco_run_next_N"),
+        ("flop",    r"^eco_scan_en_hold_",        "#b000b0", "Scan-enable delay cells, eco_scan_en_hold_N"),
+    ]
+    PREFIX = r"^eco_"
+else:
+    GROUPS = [
+        ("other",   r"",                          "#2ca02c", "Other new cells (repair, hold)"),
+        ("logic",   r"^eco_",                     "#ff7f0e", "Other ECO logic, eco_offer_*"),
+        ("gate",    r"^eco_offer_gate_[0-9]+$",   "#d62728", "AND2 on cm_blocked, eco_offer_gate_N"),
+        ("enable",  r"^eco_offer_enable_buf_",    "#1f77b4", "Enable buffers, eco_offer_enable_buf_N"),
+        ("flop",    r"^u_ahb_regs/offer_off",     "#b000b0", "Flops u_ahb_regs/offer_off, offer_off_slot"),
+    ]
+    PREFIX = r"^(eco_offer_|u_ahb_regs/)"
 MATCH_ORDER = ["gate", "enable", "flop", "logic", "other"]
 
 UNIT_TINTS = {
@@ -249,7 +262,7 @@ def pale(ink, strength):
 
 
 def short(name):
-    return re.sub(r"^(eco_offer_|u_ahb_regs/)", "", name).replace("$_SDFFE_PP0P_", "")
+    return re.sub(PREFIX, "", name).replace("$_SDFFE_PP0P_", "")
 
 
 def draw():
@@ -325,7 +338,7 @@ def draw():
     # ------------------------------------------------------------------------
     page = Page(1600, 1100)
     painter = page.painter
-    page.heading(f"gauley_sch release 1.1 ECO cells, run {run}",
+    page.heading(f"gauley_sch release {RELEASE} ECO cells, run {run}",
                  f"{source}: {len(added)} new cells, {len(nets)} nets touching them, "
                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um",
                  "Drawn by eco/eco_picture.py")
@@ -517,7 +530,7 @@ def draw():
         "so in A each is drawn as its box at least 2 px wide under a marker of a few pixels. Routed nets are drawn from their wires; a net",
         "without wires is drawn as fly lines from its driver to each load, wherever one of the two is new. Unit tints in A show the unit",
         f"holding most cell area in each {size:g} um square; in B the old cells are drawn in the same tints, and new cells are named",
-        "without their prefix eco_offer_ or u_ahb_regs/.",
+        "without their prefix eco_offer_ or u_ahb_regs/." if RELEASE == "1.1" else "without their prefix eco_.",
     ]
     y += 30
     for line in notes:

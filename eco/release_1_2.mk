@@ -78,12 +78,13 @@ r12-layout: eco-layout
 r12-gds: r12-layout
 	$(call backend_stage,r12_gds,$(R12_LAYOUT)/6_final.gds,$(R12_LAYOUT)/6_final.def $(GDS_LEFS) $(GDS_CELLS),make --no-print-directory -f flow/backend.mk stream-gds BACKEND_DIR=$(R12_LAYOUT))
 
-R12_PICTURE := $(R12_LAYOUT)/reports/6_final
+R12_PICTURE     := $(R12_LAYOUT)/reports/6_final
+R12_PICTURE_RUN ?= eco-release-1-2
 
 r12-picture: r12-gds
 	@$(PICTURE_NAMED)
 	@mkdir -p $(R12_LAYOUT)/reports
-	$(call backend_stage,r12_picture,$(R12_PICTURE)_eco.png,$(R12_LAYOUT)/6_final.odb $(R12_START_ODB) eco/eco_picture.py $(PICTURE_COMMON),ECO_PICTURE_START=$(R12_START_ODB) ECO_PICTURE_DB=$(R12_LAYOUT)/6_final.odb ECO_PICTURE_CELLS=$(R12_PICTURE)_cells.txt $(PICTURE_PYTHON) eco/eco_picture.py && $(PICTURE_KLAYOUT) -r eco/eco_picture.py -rd cells=$(R12_PICTURE)_cells.txt -rd png=$(R12_PICTURE)_eco.png -rd run=$(PICTURE_RUN))
+	$(call backend_stage,r12_picture,$(R12_PICTURE)_eco.png,$(R12_LAYOUT)/6_final.odb $(R12_START_ODB) eco/eco_picture.py $(PICTURE_COMMON),ECO_PICTURE_START=$(R12_START_ODB) ECO_PICTURE_DB=$(R12_LAYOUT)/6_final.odb ECO_PICTURE_CELLS=$(R12_PICTURE)_cells.txt $(PICTURE_PYTHON) eco/eco_picture.py && $(PICTURE_KLAYOUT) -r eco/eco_picture.py -rd cells=$(R12_PICTURE)_cells.txt -rd png=$(R12_PICTURE)_eco.png -rd run=$(R12_PICTURE_RUN) -rd release=1.2)
 
 # ----------------------------------------------------------------------------
 # Own checks and sign-off of release 1.2
