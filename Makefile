@@ -59,8 +59,8 @@ FUNCTION_CORES ?= 6
 EARLY_CORES    ?= 4
 
 # The delivered release: its patched copy and its sign-off configuration
-DELIVERED_SRC    := eco-src
-DELIVERED_CONFIG := $(ECO_CONFIG)
+DELIVERED_SRC    := r12-src
+DELIVERED_CONFIG := $(R12_CONFIG)
 
 ci:
 	make --no-print-directory --jobs 4 --keep-going --output-sync=line \

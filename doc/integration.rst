@@ -256,7 +256,12 @@ analysis, so it has no budget there. In releases 1.0 and 1.1 the ``shift``
 constraints hold it high as well, and no path from ``scan_en`` is timed in
 either mode. From release 1.2 the ``shift`` constraints time it against the
 4000 ps budget to the scan enables of the flops and the test enables of the
-clock gates, at setup and hold.
+clock gates, at setup and hold. In release 1.2's hand-off (run
+signoff-release-1-2, ``shift`` timing reports) its worst path has +4062.1 ps
+of setup slack at SS with the 4000 ps budget as input delay, so ``scan_en``
+may change up to 8062.1 ps after the reference clock edge, and +2.7 ps of hold
+slack at FF with a minimum delay of 0 ps, so it must not change more than
+2.7 ps before that edge.
 
 The minimum delay is 0 ps at every port in both modes. In the constraints
 every input is driven by ``BUFx4_ASAP7_75t_L`` and every port carries 5 fF.
@@ -445,11 +450,10 @@ running the script again on a new run (section 2.2).
 
 Release 1.1 is an ECO on release 1.0's routed layout (Gauley-SCH
 specification, section 14), signed off in run signoff-offer-off (Gauley-SCH
-release notes, section 7). The views, reports, insertion-delay file and
-manifest in ``handoff/`` and the figures of section 10 are those of release
-1.1, built by ``make handoff HANDOFF_RUN=signoff-offer-off`` from the ECO's
-database; every hand-off check passed. ``make handoff HANDOFF_RELEASE=1.0``
-still gives release 1.0's. For the chip it changes the items below.
+release notes, section 7). Its views were built by ``make handoff
+HANDOFF_RUN=signoff-offer-off`` from the ECO's database, and every hand-off
+check passed. ``make handoff HANDOFF_RELEASE=1.1`` and ``HANDOFF_RELEASE=1.0``
+still give release 1.1's and 1.0's. For the chip it changes the items below.
 
 ===============================  ===============================================
 Item                             Change
@@ -485,6 +489,54 @@ Port registers' clock, SS        mean 306.5 ps, skew 39.1   306.4 ps, 38.9 ps
 Clock pins, skew over all sinks  18,671, 60.4 ps            18,669, 60.2 ps
 ===============================  =========================  =================
 
-The port registers' arrivals moved by at most 0.3 ps; a top balanced to
-release 1.0's insertion-delay file stays within its budgets, and
-``handoff/insertion_delay.csv`` holds release 1.1's.
+The port registers' arrivals moved by at most 0.3 ps, and a top balanced to
+release 1.0's insertion-delay file stays within its budgets.
+
+12 Changes in release 1.2
+=========================
+
+Release 1.2 is an ECO on release 1.1's routed layout (Gauley-SCH
+specification, section 15), signed off in run signoff-release-1-2
+(Gauley-SCH release notes, section 8). The views, reports, insertion-delay
+file and manifest in ``handoff/`` and the figures of section 10 are those of
+release 1.2, built by ``make handoff HANDOFF_RELEASE=1.2
+HANDOFF_RUN=signoff-release-1-2`` from the ECO's database with release 1.2's
+constraints; every hand-off check passed. For the chip it changes the items
+below.
+
+===============================  ===============================================
+Item                             Change
+===============================  ===============================================
+Reset entry                      ``desc_ready`` is low from the edge at which
+                                 the internal reset asserts, one edge earlier
+                                 than in release 1.1, and no discard grant is
+                                 at the pins in the reset's first cycle
+                                 (Gauley-SCH interface, section 8)
+Group table                      A high-word write that completes with OKAY at
+                                 reset entry is written (section 9.4 of the
+                                 interface)
+``scan_en``                      Timed in ``shift`` against its 4000 ps budget
+                                 (section 4.2)
+Ports, pins, outline, supplies   None: checked by the sign-off's frozen check
+                                 against release 1.1's database
+Scan                             No chain changes; 5 delay cells on the
+                                 ``scan_en`` tree
+===============================  ===============================================
+
+The figures of section 10 against release 1.1's (run signoff-offer-off):
+
+===============================  =========================  =================
+Figure                           Release 1.2                Release 1.1
+===============================  =========================  =================
+Setup slack, func, SS/TT/FF      +143.1 / +323.0 / +385.5   +143.1 / +323.2 /
+                                 ps                         +385.9 ps
+Hold slack, func, SS/TT/FF       +13.6 / +10.5 / +4.0 ps    +14.5 / +10.5 /
+                                                            +3.8 ps
+Hold slack, shift, FF            +2.7 ps (``scan_en``)      not timed from
+                                                            ``scan_en``
+Port registers' clock, SS        mean 306.6 ps, skew 39.1   306.5 ps, 39.1 ps
+                                 ps, latest 345.6 ps        345.6 ps
+===============================  =========================  =================
+
+The port registers' arrivals moved by at most 0.1 ps, and
+``handoff/insertion_delay.csv`` holds release 1.2's.

@@ -305,26 +305,39 @@ section 15.3 of the specification. The commands are::
 
     make signoff                                  # release 1.0
     make release-1.1                              # release 1.1
-    make release-1.2 SIGNOFF_FLAGS=--record       # ECO, GDS, picture, sign-off, own checks
+    make release-1.2                              # ECO, GDS, picture, sign-off, own checks, burst run
 
 8.3 Verdict
 -----------
 
-Release 1.2 is not signed off. Its bench, mutants and coverage pass on the
-patched copy (run record bench-release-1-2). Its ECO on release 1.1's
-database left 11 pins over the slew limit on the ``running_next`` tree, and
-the ECO script was mended and run again (run record eco-release-1-2); no
-sign-off run of a release 1.2 layout has been made, so no figure of a
-signed-off layout is available.
+Release 1.2 is signed off. The ``--release`` run of
+``signoff/gauley_sch-release_1_2.toml`` on the ECO's layout ended in SIGNOFF
+PASS, with ``[frozen]`` in and its goals met (31 cells added, 80 nets
+rerouted, setup WNS +143.1 ps at SS), and the project's own checks pass on
+the layout (run record signoff-release-1-2). The figures below are from that
+run.
+
+==============================  =============================================
+Figure                          Release 1.2
+==============================  =============================================
+Setup WNS, func, SS/TT/FF       +143.1 / +323.0 / +385.5 ps
+Hold WNS, func, SS/TT/FF        +13.6 / +10.5 / +4.0 ps
+Hold WNS, shift, FF             +2.7 ps, from ``scan_en``
+Cells in the layout             128,126 (31 added, 8 removed)
+Power, workload at TT           109.2 mW
+==============================  =============================================
 
 8.4 Known limitations and open items
 ------------------------------------
 
-* Under the burst load of the Gauley-SCH interface, section 6.3, the head
-  window is still not refilled at MC_WINDOW = 4 and 8 (run record
-  bench-release-1-2, section 3): the burst run of ``make r12-window`` fails
-  there, and the fault is open. The block is built at MC_WINDOW = 2, where
-  the run passes.
-* The hand-off views of release 1.2, with the arrival of ``scan_en`` in
-  ``shift``, are not built.
-
+* At MC_WINDOW = 4 and 8 (not built) the matcher's three rounds leave a
+  presented head without a grant in some slots of the burst load of the
+  Gauley-SCH interface, section 6.3: over the burst run HEADS ends 8 over
+  MC_GRANTS at 4, and at 8 the run reports 49 errors, each of the 40 printed
+  an IM granted 7 of its 8 heads. The burst run of
+  ``make r12-window`` therefore fails at 4 and 8 on its grant checks, while
+  its check of the heads presented passes at every window (run record
+  bench-release-1-2, section 4).
+* The hold slack of ``shift`` at FF is +2.7 ps, at a scan enable behind one
+  of the ECO's delay cells.
+* The timing of the prefetch read-ahead at MC_WINDOW above 2 was not checked.

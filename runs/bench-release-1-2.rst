@@ -148,15 +148,17 @@ MC_WINDOW  Before (release 1.2 copy of        After (read-ahead)
            snapshots short, BENCH PASS
 4          22 of 96 snapshots short, 271      32.0 at every place, 0 of 96
            errors                             short; 1 error
-8          19 of 96 snapshots short, 260      64.0 at most places, 0 of 96
+8          19 of 96 snapshots short, 260      52.0 to 64.0 by place, 0 of 96
            errors                             short; 49 errors
 =========  =================================  ===============================
 
 The errors left after the mend are the grant checks. At MC_WINDOW = 4, HEADS
 ends 8 over MC_GRANTS (10,248 against 10,240): one head per IM is not
-granted in the first full slot of the run. At MC_WINDOW = 8, 48 snapshots
-grant 7 heads where 8 were presented. Each is the matcher, not the enqueue
-unit: in the first burst after reset every uplink's grant pointer is equal,
+granted in the first full slot of the run. At MC_WINDOW = 8 the run reports
+49 errors, and each of the 40 printed is an IM granted 7 of its 8 heads; a
+scratch copy of the bench that logs the heads presented found 48 such
+misses, each one head short of those presented, and HEADS over MC_GRANTS at
+the end. Each is the matcher, not the enqueue unit: in the first burst after reset every uplink's grant pointer is equal,
 so the three request-grant-accept rounds match 3, then 4, 5, 6, 7 and 8 of
 the 8 heads in successive slots, and later a slot with fewer heads moves the
 pointers so that the rounds sometimes match 7 of 8. The head left over is

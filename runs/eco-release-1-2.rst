@@ -158,10 +158,7 @@ nets that the extraction does not name, and these nets kept their names and
 their parasitics from before the ECO. The script now puts a BUFx4 at each
 region copy, driving the wire to the AND2 (8 cells more, within the goals of
 36 cells and 114 nets). The third start of ``make r12-layout`` began at
-02:06 with the layout of sections 4.1 and 4.2 moved aside; its results were
-not in when this record was written, and neither the sign-off run nor the
-own checks were run on any layout of release 1.2.
-
+02:06 with the layout of sections 4.1 and 4.2 moved aside (section 4.4).
 
 4.4 Third start
 ---------------
@@ -173,9 +170,24 @@ and repair gave 31 cells added and 71 nets to route, with the estimated
 slack unchanged (setup WNS +143.1 ps at SS, hold WNS +5.3 ps at FF) and no
 slew or capacitance miss; the extracted figures after routing decide.
 
-Routing, as far as it had gone when this record was written: round 1 routed
-153 nets without router violation, and its check gave 19 misses to 11
-keep-outs with no held net released; round 2 routed 153 nets without router
-violation, and its check left 1 miss, whose held net is released into round
-3. Round 3, the slack and slew after the ECO, the GDS and every sign-off and
-own check of this layout were still to come.
+Routing took three rounds, 2,679 s for the stage at 20,087 MB (12 router
+threads). No round had a router violation or a net without wires.
+
+=====  ===========  ======================================  ============
+Round  Nets routed  Check                                   Time (route,
+                                                            check)
+=====  ===========  ======================================  ============
+1      153          19 misses, 11 keep-outs, none released  406 s, 383 s
+2      153          1 miss, 1 held net released             445 s, 454 s
+3      154          clean                                   407 s, 390 s
+=====  ===========  ======================================  ============
+
+After the ECO, extracted (flow/eco.tcl, step after, 194 s)::
+
+    Pass 1, after the ECO, extracted
+      ss   setup WNS    143.1 ps  TNS        0.0 ps  hold WNS     16.5 ps  TNS        0.0 ps
+      ff   setup WNS    388.0 ps  TNS        0.0 ps  hold WNS      5.4 ps  TNS        0.0 ps
+    Pass 1, after the ECO, extracted, SS and FF: 0 pins over the slew limit, 0 over the capacitance limit
+
+This is the layout of record of release 1.2. The second start's layout
+stays in ``build/release-1.2/layout-first`` and is not used.

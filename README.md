@@ -24,7 +24,7 @@ runs/route-release-congestion.png.
 |---|---|---|---|
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
-| 1.2 | not released (sources from commit f94e541) | `make signoff`, `make release-1.1`, then `make release-1.2` | **not signed off**: no sign-off run of its layout yet (see Release 1.2) |
+| 1.2 | see Release 1.2 (ECO script 625fbd3 on release 1.1's database; patch of 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
 
 ## Release 1.0
 
@@ -94,52 +94,66 @@ added and 114 nets rerouted, setup slack at SS of at least +118 ps).
 * `desc_ready` now changes to low at the edge at which the internal reset
   asserts, so no descriptor is taken while the unit is in reset, and no
   discard grant is at the pins in the reset's first cycle.
-* The prefetch depth is MC_WINDOW / 2, at least 2. At MC_WINDOW = 2, the
-  built size, the enqueue unit is proved equal to release 1.1's but for the
-  mended registers, so this mend needs no layout change.
-* `scan_en` is timed in `shift`, and the ECO adds a delay cell where its
-  scan enables are short of hold.
+* Prefetch reads run up to MC_WINDOW - 2 cells ahead of window room, so
+  that the head window is refilled under the burst load at MC_WINDOW 4 and
+  8. At MC_WINDOW = 2, the built size, nothing is read ahead, and the
+  enqueue unit is proved equal to release 1.1's but for the mended
+  registers, so this mend needs no layout change.
+* `scan_en` is timed in `shift`, and the ECO adds delay cells where its scan
+  enables are short of hold.
 
-Its figures come from run records bench-release-1-2 (the patch of commit
-f94e541) and eco-release-1-2 (the ECO script of commit b015975). What
-stands (run record bench-release-1-2): the sign-off bench passes its 12
-runs on release 1.2's copy and fails on release 1.1's; mutants 30 of 30 and
-19 of 20; coverage 100% of lines and 98.3% of branches. What is open: the
-burst head-supply run still fails at MC_WINDOW = 4 and 8, where the head
-window is not refilled under the burst load of the interface (section 6.3);
-the layout of release 1.2, its sign-off and its hand-off views (see Closed
-and open).
+![ECO cells of release 1.2, run eco-release-1-2](runs/eco-release-1-2.png)
+
+The layout is the ECO's third start on release 1.1's database, rebuilt byte
+for byte (run record eco-release-1-2, section 4.4): 31 cells added (18 of
+the change, 8 buffers at the region copies of the sequencer's run state, 5
+delay cells on 25 scan enables) and 8 removed, routed in three rounds with
+one held net released, 2,679 s at 20,087 MB (12 router threads). The whole
+`--release` run of `signoff/gauley_sch-release_1_2.toml` on it, with the
+patch of commit 3e25610, ended in **SIGNOFF PASS** (run record
+signoff-release-1-2, section 6); scan shift, four-state reset, clock tree,
+hold buffers, SLVT share and floorplan pass on the layout. The burst run
+(`make r12-window`) passes at MC_WINDOW = 2 and fails at 4 and 8 on its
+grant checks, because the matcher's three rounds leave some presented heads
+without a grant there; its check of the heads presented, which failed
+before the read-ahead, passes at every window (run record bench-release-1-2,
+section 4). `make release-1.2` therefore ends in an error. The hand-off
+views of release 1.2 are built by `make handoff HANDOFF_RELEASE=1.2` (run
+record signoff-release-1-2, section 7). The release notes are
+doc/release.rst, section 8.
 
 ## Targets and results
 
-The table gives each target of the specification against release 1.1's
-recorded sign-off run (run signoff-offer-off, section 6; the ECO of run
-eco-offer-off, section 8; own checks on the same layout), with release 1.0's
-figure (run signoff-release) where it differs. Runs are recorded in `runs/`,
-and `runs/runs.csv` is their table.
+The table gives each target of the specification against release 1.2's
+sign-off (run signoff-release-1-2: the ECO of run eco-release-1-2, section
+4.4, its sign-off runs and own checks on the same layout), with release
+1.1's figure (run signoff-offer-off, section 6) and release 1.0's (run
+signoff-release) where they differ. Runs are recorded in `runs/`, and
+`runs/runs.csv` is their table.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
-| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.1 ps at SS, +323.2 ps at TT, +385.9 ps at FF, TNS 0 (sign-off, extracted) | +143.0 / +324.3 / +385.3 ps | signoff-offer-off |
-| Hold | met at SS and FF | +14.5 ps at SS, +10.5 ps at TT, +3.8 ps at FF | +13.6 / +11.6 / +4.4 ps | signoff-offer-off |
-| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift; port register skew 39.1 ps at SS (limit 62.5) | 38.9 ps | signoff-offer-off |
-| Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried with OFFER_OFF at 0 (100.13% at 1), backlog bounded | 100.1% | bench `workload` in signoff-offer-off |
-| Schedule latency | at most 22 cycles | 21 cycles (21 with OFFER_OFF at 1) | 21 | bench `workload` in signoff-offer-off |
-| Cells | 125,000 planned (first estimate 50,000) | 125,699 in the patched copy's synthesis (the equivalence reference); 128,103 in the layout, release 1.0's 128,014 and 89 added | 125,297 after synthesis | signoff-offer-off |
-| ECO cells added | at most 100 (estimate before the run) | 89 | | signoff-offer-off |
-| ECO nets rerouted | at most 190 (estimate before the run) | 183 | | signoff-offer-off |
-| ECO setup slack at SS | at least +118 ps | +143.1 ps | | signoff-offer-off |
-| SLVT share | at most 35% of cells | 18.17% of the routed cells | 18.2% | signoff-offer-off |
-| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.42%; die 280.80 x 190.08 um; placement, pins, pin order and outline unchanged from release 1.0 (sign-off frozen) | same | signoff-offer-off |
-| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | signoff-offer-off |
-| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | all sinks 285.2 to 345.6 ps, port registers 301.5 to 345.6 ps (mean 328.7), skew 60.4 ps (extracted, SS) | 285.1 to 345.3 ps, skew 60.2 ps | signoff-offer-off |
-| Hold buffers | under 10% of cell area | 1.96% (348.6 of 17,760.4 um2, 3,416 cells) | 1.96% | signoff-offer-off |
-| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.2 mW (workload at TT) | same | signoff-offer-off |
-| Routing | no violation | sign-off routing, DRC (on the windows it ran) and LVS pass; the ECO's last routing round had no router violation and no check miss | same | signoff-offer-off |
-| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (patched copy) | same | signoff-offer-off |
-| Coverage | 90% of lines and branches | 100% lines, 98.3% branches (patched copy) | same | signoff-offer-off |
-| Four-state reset | no control output unknown after reset | no control output unknown in 300 cycles after reset on the ECO's final netlist | same | signoff-offer-off |
-| Router memory | about 36 GB at most | the ECO routes only the changed nets: 14,984 MB at 12 threads; the block's own detailed routing is release 1.0's, **39,131 MB** at 8 threads | 39,131 MB | eco-offer-off, signoff-release |
+| Clock | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | setup WNS +143.1 ps at SS, +323.0 ps at TT, +385.5 ps at FF, TNS 0 (sign-off, extracted) | +143.1 / +323.2 / +385.9 ps | +143.0 / +324.3 / +385.3 ps |
+| Hold | met at SS and FF | func +13.6 ps at SS, +10.5 ps at TT, +4.0 ps at FF; shift +2.7 ps at FF (`scan_en` to a scan enable of IM 7, now timed) | +14.5 / +10.5 / +3.8 ps | +13.6 / +11.6 / +4.4 ps |
+| Port budgets | as the specification's table | sign-off sdc and constrained pass in func and shift, `scan_en` timed in shift; port register skew 39.1 ps at SS (limit 62.5) | 39.1 ps, `scan_en` not timed | 38.9 ps |
+| Throughput | 90% uniform unicast sustained | 100.1% of offered cells carried with OFFER_OFF at 0 (100.13% at 1), backlog bounded | same | 100.1% |
+| Schedule latency | at most 22 cycles | 21 cycles | same | 21 |
+| Multicast head supply | MC_WINDOW heads under the burst load (interface 6.3) | met at MC_WINDOW 2, 4 and 8 by the HEADS check; grant checks fail at 4 and 8 (matcher) | missed at 4 and 8 | missed at 4 and 8 |
+| Cells | 125,000 planned (first estimate 50,000) | 128,126 in the layout, release 1.1's 128,103 with 31 added and 8 removed; 124,401 in the patched copy's synthesis (the equivalence reference) | 128,103; 125,699 in its copy's synthesis | 125,297 after synthesis |
+| ECO cells added | release 1.2: at most 36 (release 1.1: 100) | 31 | 89 | |
+| ECO nets rerouted | release 1.2: at most 114 (release 1.1: 190) | 80 | 183 | |
+| ECO setup slack at SS | at least +118 ps | +143.1 ps | +143.1 ps | |
+| SLVT share | at most 35% of cells | 18.17% of the routed cells | 18.17% | 18.2% |
+| Outline | 3:2, 48% starting utilization, die at most 53,375 um2 | core 272.16 x 181.44 um, 48.42%; die 280.80 x 190.08 um; placement, pins, pin order and outline unchanged from release 1.1 but the 8 removed gates (sign-off frozen) | same | same |
+| Layers | signals M1 to M7, power M8 and M9 | no signal wire above M7 | same | same |
+| Clock insertion | at most 350 ps, port registers 290 to 350 ps, skew at most 80 ps | all sinks 285.3 to 345.6 ps, port registers 301.6 to 345.6 ps (mean 328.7), skew 60.4 ps (extracted, SS) | 285.2 to 345.6 ps, 60.4 ps | 285.1 to 345.3 ps, 60.2 ps |
+| Hold buffers | under 10% of cell area | 1.96% (348.6 of 17,762.3 um2, 3,416 cells) | 1.96% | 1.96% |
+| Static IR drop | at most 3% per rail | 1.94% on VDD, 1.87% on VSS at 109.2 mW (workload at TT) | same | same |
+| Routing | no violation | sign-off routing, DRC (on the windows it ran) and LVS pass; the ECO's last routing round had no router violation and no check miss | same | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 19 of 20 (patched copy) | same | same |
+| Coverage | 90% of lines and branches | 100% of 823 lines, 98.3% of 301 branches (patched copy) | 100%, 98.3% | same |
+| Four-state reset | no control output unknown after reset | no control output unknown in 300 cycles after reset on the ECO's final netlist | same | same |
+| Router memory | about 36 GB at most | the ECO routes only the changed nets: 20,087 MB at 12 threads; the block's own detailed routing is release 1.0's, **39,131 MB** at 8 threads | 14,984 MB (ECO) | 39,131 MB |
 
 ## Closed and open
 
@@ -180,9 +194,9 @@ committed for release 1.1:
   its rows in runs/signoff.csv beside release 1.0's.
 * The hand-off of release 1.1: `make handoff HANDOFF_RUN=signoff-offer-off`
   built the views from the ECO's database and every hand-off check passed;
-  `handoff/` holds release 1.1's reports, insertion-delay file and manifest,
-  and the integration notes' sections 10 and 11 give its figures and what
-  changed (port registers' clock arrivals moved by at most 0.3 ps).
+  its reports, insertion-delay file and manifest are in `handoff/` at commit
+  34e4764 (release 1.2's since), and the integration notes' section 11 gives
+  what changed (port registers' clock arrivals moved by at most 0.3 ps).
 
 Open for release 1.1:
 
@@ -197,44 +211,51 @@ Open for release 1.1:
   7.4): a keep-out stays after its held net is released; the layout of
   record needed the sixth and last round that the stage allows.
 
-Release 1.2 is not signed off. Done and committed for it:
+Release 1.2 is signed off: the `--release` run of
+`signoff/gauley_sch-release_1_2.toml` on the layout of the ECO's third start,
+with the patch of commit 3e25610, ended in SIGNOFF PASS, with `[frozen]` in
+(placement, pins, pin order and outline unchanged from release 1.1 but the
+eight gates that the ECO removes, listed with their reason) and its three
+goals met; scan shift, four-state reset, clock tree, hold buffers, SLVT share
+and floorplan pass on its layout (run record signoff-release-1-2). Done and
+committed for release 1.2:
 
 * The RTL mends, their tests and the constraint change as
-  `eco/release_1_2.patch` (commit f94e541), with the specification's
-  section 15 and release notes section 8. The bench, mutants and coverage
-  pass on the patched copy, the new checks fail on release 1.1's, and at
-  MC_WINDOW = 2 the enqueue unit is proved equal to release 1.1's but for the
-  three mended registers (run record bench-release-1-2).
-* The ECO script, its targets and sign-off configuration. On release 1.1's
-  database, rebuilt byte for byte, the ECO added 23 cells (18 of the change,
-  5 delay cells on scan enables short of hold in `shift`), removed 8 and
-  routed in three rounds with one held net released; extracted after it,
-  setup WNS +142.9 ps at SS and hold WNS +5.3 ps at FF, but 11 pins over the
-  slew limit on the `running_next` tree, which the new `desc_ready` gates
-  loaded with long wires. The script now buffers that branch at each region
-  copy, and its run was not finished when this landed (run record
-  eco-release-1-2).
-* The interface and integration notes: three false statements corrected
-  (minimum reset pulse, CTRL address, full-cover rule) and the rules that
-  verification needs added (bounds of the descriptor-to-snapshot delay, the
-  unicast limit's lag, credit and register timing, the reset table's edge
-  convention, the AHB reset wait, the streams in reset).
-* `make ci` runs the delivered release's function checks beside release
-  1.0's.
+  `eco/release_1_2.patch`, with the specification's section 15 and release
+  notes section 8. The bench, mutants and coverage pass on the patched copy,
+  the new reset checks fail on release 1.1's copy, and the burst run's HEADS
+  check fails before the prefetch read-ahead and passes after it at
+  MC_WINDOW 2, 4 and 8. At MC_WINDOW = 2 the enqueue unit is proved equal
+  to release 1.1's but for the three mended registers (run record
+  bench-release-1-2).
+* The ECO on release 1.1's database, rebuilt byte for byte (run record
+  eco-release-1-2): 31 cells added, 8 removed, three routing rounds;
+  extracted after it, setup WNS +143.1 ps at SS and hold WNS +5.4 ps at FF,
+  with no slew or capacitance miss. The second start's 11 slew misses on the
+  run-state tree were mended by a buffer at each region copy.
+* `scan_en` is timed in `shift` with its 4000 ps budget; 25 scan enables
+  short of hold got 5 delay cells.
+* The hand-off of release 1.2 (`make handoff HANDOFF_RELEASE=1.2`), with the
+  copy's constraints, so that `scan_en` is timed in the shift reports (run
+  record signoff-release-1-2, section 7).
+* `make ci` runs release 1.2's function checks beside release 1.0's.
 
 Open for release 1.2:
 
-* The burst head-supply run fails at MC_WINDOW = 4 and 8 on the mended RTL
-  (run record bench-release-1-2, section 3). The deeper prefetch raises the
-  supply at 8 from about 5 to about 6.5 heads per IM and slot, but a depth of
-  8 does no better, so another limit remains, and the fault is open. The
-  block is built at MC_WINDOW = 2, where the run passes.
-* A layout of release 1.2 without electrical misses, its whole sign-off run
-  and release run, its own checks and the hand-off views (with the arrival of
-  `scan_en` in `shift`): not done. The ECO needs release 1.1's database,
-  which `make signoff` and `make release-1.1` rebuild in about 4 hours from
-  an empty build folder (14,646 s for the layouts), and it was not there at
-  the start of the working session.
+* The burst run (`make r12-window`) fails at MC_WINDOW = 4 and 8 on its grant
+  checks: the matcher's three request-grant-accept rounds, with pointers
+  that start equal, leave a presented head without a grant in some slots
+  (HEADS 8 over MC_GRANTS at 4; at 8, 49 errors, each of the 40 printed an IM granted 7 of its 8 heads).
+  The interface's section 6.3 states it; the matcher is not changed, and
+  the block is built at MC_WINDOW = 2, where the run passes. `make
+  release-1.2` ends in an error on this run.
+* The hold slack of `shift` at FF is +2.7 ps, at a scan enable behind one of
+  the ECO's delay cells (the ECO's estimate was +5.3 ps).
+* The read-ahead's timing at MC_WINDOW above 2 and windows of 3, 5, 6 and 7
+  were not checked.
+* The record of one clean sequence, `make signoff`, `make release-1.1` and
+  `make release-1.2`, with the sign-off runs of all three: not run as one
+  sequence (see release 1.1).
 
 Closed for release 1.0 since run signoff-closure:
 
@@ -309,12 +330,12 @@ its reports, insertion-delay file and manifest are committed in `handoff/`.
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the
 function checks (lock, design, bench, mutants, coverage) of release 1.0's
-configuration and of the delivered release's (release 1.1,
-`signoff/gauley_sch-offer_off.toml` on its patched copy) beside the flow,
+configuration and of the delivered release's (release 1.2,
+`signoff/gauley_sch-release_1_2.toml` on its patched copy) beside the flow,
 and then the checks of the placed database side by side, each job with its
-own log under build/ci. Release 1.2's function checks are not in CI until it
-is signed off; `make r12-bench r12-mutants r12-coverage r12-window` runs
-them. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
+own log under build/ci. Release 1.1's function checks are no longer in CI;
+`make eco-bench eco-mutants eco-coverage` runs them, and the burst run is
+`make r12-window`, outside CI. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
 with an empty HOME and no build folder, passed in 39 minutes (2,356 s) while
 other runs shared the machine, where commit 961efbb took 50 minutes (3,010 s)
 under a similar load (run record ci-time). Synthesis and global placement set
