@@ -24,7 +24,7 @@ runs/route-release-congestion.png.
 |---|---|---|---|
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
-| 1.2 | see Release 1.2 (ECO script 625fbd3 on release 1.1's database; patch of 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
+| 1.2 | 1bd92cc (ECO script 625fbd3 on release 1.1's database, layout of run eco-release-1-2, section 4.4; patch 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
 
 ## Release 1.0
 
@@ -348,5 +348,8 @@ about 34 minutes with the stage times measured in this session, and to about
 21 with those of run signoff-release. **About 20 minutes is not reached**:
 it would take other settings of synthesis or placement, and the CI flow is
 the flow of `make signoff`, which stays as it is so that `make signoff`
-rebuilds release 1.0 and release 1.1's ECO starts from that database. No
-clean `.ci/run` was made after commit 14a1c3c.
+rebuilds release 1.0 and release 1.1's ECO starts from that database. A run
+of `.ci/run` in a fresh clone of commit 1bd92cc, with an empty HOME and no
+build folder, passed in 1,379 s while a sign-off run of release 1.0 shared
+the machine; its job for release 1.2's function checks took 961 s, and
+lock had nothing to compare there, as the lock is outside the repository.
