@@ -116,9 +116,10 @@ release-1.1: eco-signoff
 # ----------------------------------------------------------------------------
 # Hand-off of release 1.1
 # ----------------------------------------------------------------------------
-# make handoff builds the views of the latest release. HANDOFF_RELEASE=1.0
-# gives those of release 1.0 from build/backend.
-HANDOFF_RELEASE ?= 1.1
+# make handoff builds the views of the latest release, 1.2 (release_1_2.mk).
+# HANDOFF_RELEASE=1.1 gives those of release 1.1, and 1.0 those of release
+# 1.0 from build/backend.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_ODB      := $(ECO_LAYOUT)/6_final.odb
 HANDOFF_GDS      := $(ECO_LAYOUT)/6_final.gds

@@ -325,8 +325,10 @@ routing 4,143 s (39,131 MB), fill 130 s, ECO 2,237 s in its first pass
 (12,673 MB) and 666 s in its second, GDS 22 s, picture 36 s, and the sign-off
 command 2,980 s beside the release run (run signoff-release). `make handoff`
 runs its timing, model and SDC sessions side by side (`HANDOFF_JOBS`); on the
-release layout it took 22 minutes at 3 jobs, every hand-off check passed, and
-its reports, insertion-delay file and manifest are committed in `handoff/`.
+release layout it took 22 minutes at 3 jobs. It builds the latest release's
+views (`HANDOFF_RELEASE`, 1.2 by default); `handoff/` holds release 1.2's
+reports, insertion-delay file and manifest, built in about 24 minutes at 3
+jobs with every hand-off check passing (run record signoff-release-1-2).
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the
 function checks (lock, design, bench, mutants, coverage) of release 1.0's
