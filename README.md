@@ -204,9 +204,11 @@ Open for release 1.1:
   release-1.1`, with its sign-off runs: not run as one sequence. One `make
   eco-layout` in a clean clone of commit 03940dc with an empty build folder
   rebuilt release 1.0's and release 1.1's routed databases byte for byte in
-  14,646 s (run record eco-release-1-2, section 1), but the whole sign-off
-  runs of both were not repeated on them; the identical databases stand for
-  them.
+  14,646 s (run record eco-release-1-2, section 1). Whole `--release` runs
+  of both configurations on those databases failed only on files that the
+  layout stages do not write (GDS, release 1.1's synthesis); once `make gds
+  eco-synth eco-gds` had written them, the failed checks passed when run
+  again with `--only` (run record rebuild-signoff).
 * Weaknesses of the ECO's routing, listed in the release notes (section
   7.4): a keep-out stays after its held net is released; the layout of
   record needed the sixth and last round that the stage allows.
