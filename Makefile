@@ -42,6 +42,7 @@ coverage:
 -include flow/handoff.mk
 -include eco/eco.mk
 -include eco/release_1_2.mk
+-include eco/release_1_3.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -58,9 +59,10 @@ GPL_DB         := $(FLOW_DIR)/3_1_gpl.odb
 FUNCTION_CORES ?= 6
 EARLY_CORES    ?= 4
 
-# The delivered release: its patched copy and its sign-off configuration
-DELIVERED_SRC    := r12-src
-DELIVERED_CONFIG := $(R12_CONFIG)
+# The delivered release: its patched copy and its sign-off configuration.
+# Release 1.3 carries release 1.2's RTL and layout with a longer bench.
+DELIVERED_SRC    := r13-src
+DELIVERED_CONFIG := $(R13_CONFIG)
 
 ci:
 	make --no-print-directory --jobs 4 --keep-going --output-sync=line \
@@ -75,7 +77,7 @@ ci-function:
 
 ci-delivered:
 	@$(CI_JOB) delivered bash -c 'make --no-print-directory $(DELIVERED_SRC) && nice -n 10 $(SIGNOFF) run $(DELIVERED_CONFIG) -j $(FUNCTION_CORES) \
-	  --only lock,design,bench,mutants,coverage --out build/signoff-delivered'
+	  --only lock,design,bench,mutants,coverage,faults --out build/signoff-delivered'
 
 # The flow runs in a make of its own, without the jobserver of make ci, as it
 # does under make signoff. The synthesis rule of ORFS names two targets, and

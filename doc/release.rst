@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release.rst : releases 1.0, 1.1 and 1.2 of Gauley-SCH
+.. release.rst : releases 1.0 to 1.3 of Gauley-SCH
 .. ===========================================================================
 
 =============================
@@ -7,8 +7,9 @@ Gauley-SCH release notes
 =============================
 
 Sections 1 to 6 are the notes of release 1.0, section 7 those of release
-1.1, an ECO on release 1.0's layout, and section 8 those of release 1.2, an
-ECO on release 1.1's layout, which is not yet signed off.
+1.1, an ECO on release 1.0's layout, section 8 those of release 1.2, an ECO
+on release 1.1's layout, and section 9 those of release 1.3, which changes
+only the bench of release 1.2.
 
 1 Release
 =========
@@ -341,3 +342,64 @@ Power, workload at TT           109.2 mW
 * The hold slack of ``shift`` at FF is +2.7 ps, at a scan enable behind one
   of the ECO's delay cells.
 * The timing of the prefetch read-ahead at MC_WINDOW above 2 was not checked.
+
+9 Release 1.3
+=============
+
+9.1 Change
+----------
+
+Release 1.3 changes only the bench of release 1.2 (Gauley-SCH specification,
+section 16). Its RTL, netlists, layout and hand-off views are release 1.2's.
+
+=====================================  =======================================
+Check                                  Added to
+=====================================  =======================================
+Noise on ``ahb_hwdata`` outside the    Every run
+data phase of a write
+Writes of ones to ID, STATUS,          ``credits``, with links 13 and 45
+OUTSTANDING and three unmapped words   flagged
+Register check after the clear of      ``credits``, between the clears of
+CREDIT_ERR[0]                          bit 13 of the two words
+=====================================  =======================================
+
+9.2 How it is built
+-------------------
+
+The bench change is ``eco/release_1_3.patch``, which make applies after
+release 1.1's and 1.2's patches to a copy in ``build/release-1.3/src``. The
+targets are in ``eco/release_1_3.mk``, and the sign-off configuration
+``signoff/gauley_sch-release_1_3.toml`` judges release 1.2's database,
+netlists and GDS with the same limits, ``[frozen]`` against release 1.2's
+database and the goals of section 16.2 of the specification. It also plants
+a CREDIT_ERR fault as a ``[[fault]]`` entry, on which the bench must fail.
+The commands are::
+
+    make signoff                                  # release 1.0
+    make release-1.1                              # release 1.1
+    make release-1.2                              # release 1.2
+    make release-1.3                              # sign-off of the copy on release 1.2's layout, own checks
+
+9.3 Verdict
+-----------
+
+Release 1.3 is not signed off. Its whole sign-off run was not run. With
+``--only``, lock, design, bench, mutants, coverage and the planted fault
+passed on the copy (run record bench-release-1-3).
+
+==============================  =============================================
+Figure                          Release 1.3
+==============================  =============================================
+Bench                           12 of 12 runs pass, every FIGURE unchanged
+Planted CREDIT_ERR fault        Caught by the ``credits`` run
+Mutants, all and control        30 of 30, 19 of 20
+Line and branch coverage        100% of 823, 98.3% of 301
+==============================  =============================================
+
+9.4 Known limitations and open items
+------------------------------------
+
+* The whole sign-off run of release 1.3 on release 1.2's layout is open.
+* The limitations and open items of release 1.2 (section 8.4) hold.
+* Release 1.0's bench, which ``make ci`` also runs, does not catch the
+  CREDIT_ERR fault. It is kept as released.

@@ -471,7 +471,9 @@ Run               Content
                   read-back, a reset with the bit set, and the 90% uniform
                   unicast load with the bit at 1
 ``rewrite``       Group rewrites word by word in mid-traffic
-``credits``       Exhaustion, returns at zero and at the limit, LIMIT changes
+``credits``       Exhaustion, returns at zero and at the limit, LIMIT changes.
+                  Release 1.3 adds writes of ones to other registers and a
+                  register check after each CREDIT_ERR word's clear
 ``reset_phases``  Reset at every phase of a slot with finite OM queues
 ``first_access``  Reset entry and exit edges, first access on every port
 ``order``         Per-port order of unicast and multicast cells
@@ -481,6 +483,9 @@ Run               Content
                   START is 0 (release 1.1)
 ``mixed``         Mixed random traffic, second seed
 ================  ===============================================================
+
+From release 1.3, every run drives noise on ``ahb_hwdata`` outside the data
+phase of a write (section 16.1).
 
 12.2 Results
 ------------
@@ -719,3 +724,46 @@ Goal                 Bound        Derivation
 Setup slack at SS    at least     Release 1.1's +143.1 ps less 2% of
                      +118 ps      the period
 ===================  ===========  ====================================
+
+16 Release 1.3: CREDIT_ERR checks of the bench
+==============================================
+
+16.1 Change
+-----------
+
+Release 1.3 changes only the testbench. Its RTL, netlists and layout are
+those of release 1.2. The bench gains three checks of the CREDIT_ERR words
+(Gauley-SCH interface, sections 7 and 9.2).
+
+* In every run, ``ahb_hwdata`` carries noise in each cycle outside the data
+  phase of a write, as AHB-Lite allows. The noise comes from a generator of
+  its own, so the traffic of every run is unchanged. A register that takes
+  the write data outside its own write's data phase is then seen to change.
+* The ``credits`` run writes ones to ID, STATUS, OUTSTANDING and three
+  unmapped words, two of them next to CREDIT_ERR, while links 13 and 45 hold
+  a credit error, and then compares every register with the model.
+* The ``credits`` run compares every register with the model after the
+  clearing write of bit 13 to CREDIT_ERR[0] and before that to
+  CREDIT_ERR[1], so link 45 must still be flagged after the first.
+
+16.2 Sign-off
+-------------
+
+The sign-off configuration of release 1.3 has the same limits and judges
+release 1.2's database, netlists and GDS. Its ``[frozen]`` section keeps the
+netlist, placement, pins, pin order and outline of release 1.2's database,
+and its goals are those of a release that adds no cell.
+
+===================  ===========  ====================================
+Goal                 Bound        Derivation
+===================  ===========  ====================================
+``cells_added``      at most 0    No RTL change
+``nets_rerouted``    at most 0    No RTL change
+Setup slack at SS    at least     Release 1.2's +143.1 ps less 2% of
+                     +118 ps      the period
+===================  ===========  ====================================
+
+A ``[[fault]]`` entry plants one fault in release 1.0's RTL before the copy
+is made: each CREDIT_ERR word takes its clear in every cycle except the
+cycle of its own clearing write, with the write data of the cycle before.
+The bench must fail on it.

@@ -25,6 +25,7 @@ runs/route-release-congestion.png.
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
 | 1.2 | 1bd92cc (ECO script 625fbd3 on release 1.1's database, layout of run eco-release-1-2, section 4.4; patch 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
+| 1.3 | COMMIT13 (bench patch `eco/release_1_3.patch` on release 1.2's copy; RTL, netlists and layout of release 1.2) | `make signoff`, `make release-1.1`, `make release-1.2`, then `make release-1.3` | **not signed off**: the whole run was not run; lock, design, bench, mutants, coverage and the planted fault pass with `--only` (SIGNOFF PARTIAL, run bench-release-1-3) |
 
 ## Release 1.0
 
@@ -121,6 +122,35 @@ section 4). `make release-1.2` therefore ends in an error. The hand-off
 views of release 1.2 are built by `make handoff HANDOFF_RELEASE=1.2` (run
 record signoff-release-1-2, section 7). The release notes are
 doc/release.rst, section 8.
+
+## Release 1.3
+
+Release 1.3 changes only the bench (Gauley-SCH specification, section 16;
+release notes, section 9). Its RTL, netlists, layout and hand-off views are
+release 1.2's. The bench change is `eco/release_1_3.patch`, applied after
+release 1.1's and 1.2's patches to a copy under `build/release-1.3/src`, the
+targets are in `eco/release_1_3.mk`, and the sign-off configuration
+`signoff/gauley_sch-release_1_3.toml` judges release 1.2's database with the
+same limits, a `[frozen]` section that keeps release 1.2's netlist,
+placement, pins, pin order and outline, and goals of no cell added and no
+net rerouted.
+
+    make release-1.3    # after make release-1.2: sign-off of the copy on release 1.2's layout, own checks
+
+* In every run of the bench, `ahb_hwdata` carries noise outside the data
+  phase of a write.
+* The `credits` run writes ones to registers other than CREDIT_ERR while
+  two links are flagged, and compares every register with the model after
+  the clear of each CREDIT_ERR word.
+
+A CREDIT_ERR clear that is taken in every cycle except that of its own
+write passed every run of release 1.2's bench and fails the `credits` run of
+release 1.3's; each of the three checks fails on it alone (run record
+bench-release-1-3). The sign-off configuration plants that fault as a
+`[[fault]]` entry, and `make ci` runs its `faults` check on the copy.
+Release 1.0's bench in `tb/` is kept as released and does not catch the
+fault. Release 1.3 is **not signed off**: its whole sign-off run, on
+release 1.2's database, netlists and GDS, was not run.
 
 ## Targets and results
 
@@ -259,6 +289,26 @@ Open for release 1.2:
   `make release-1.2`, with the sign-off runs of all three: not run as one
   sequence (see release 1.1).
 
+Release 1.3 is not signed off. Done and committed for release 1.3:
+
+* The bench patch `eco/release_1_3.patch`, with the specification's section
+  16 and release notes section 9: noise on `ahb_hwdata` outside write data
+  phases, writes of ones to other registers and a register check after each
+  CREDIT_ERR word's clear. On the copy, the bench, mutants and coverage pass,
+  and the CREDIT_ERR fault of run record bench-release-1-3 fails the
+  `credits` run, also as the configuration's `[[fault]]` entry.
+
+Open for release 1.3:
+
+* The whole sign-off run of `signoff/gauley_sch-release_1_3.toml` on
+  release 1.2's database, netlists and GDS, and the own checks of `make
+  release-1.3`: not run, because those files were not on the machine and
+  their rebuild takes about five hours.
+* Release 1.2's open items hold for release 1.3, whose RTL and layout are
+  release 1.2's.
+* Release 1.0's bench (`tb/`), and so `make ci`'s job for release 1.0, does
+  not catch the CREDIT_ERR fault; it is kept as released.
+
 Closed for release 1.0 since run signoff-closure:
 
 * The ECO's routing is checked against the held wiring after each round by
@@ -334,12 +384,13 @@ jobs with every hand-off check passing (run record signoff-release-1-2).
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the
 function checks (lock, design, bench, mutants, coverage) of release 1.0's
-configuration and of the delivered release's (release 1.2,
-`signoff/gauley_sch-release_1_2.toml` on its patched copy) beside the flow,
-and then the checks of the placed database side by side, each job with its
-own log under build/ci. Release 1.1's function checks are no longer in CI;
-`make eco-bench eco-mutants eco-coverage` runs them, and the burst run is
-`make r12-window`, outside CI. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
+configuration and of the delivered release's (release 1.3,
+`signoff/gauley_sch-release_1_3.toml` on its patched copy, with its planted
+fault) beside the flow, and then the checks of the placed database side by
+side, each job with its own log under build/ci. Release 1.1's and 1.2's
+function checks are no longer in CI; `make eco-bench eco-mutants
+eco-coverage` and `make r12-bench r12-mutants r12-coverage` run them, and
+the burst run is `make r12-window`, outside CI. A run of `.ci/run` in a fresh clone of commit 14a1c3c,
 with an empty HOME and no build folder, passed in 39 minutes (2,356 s) while
 other runs shared the machine, where commit 961efbb took 50 minutes (3,010 s)
 under a similar load (run record ci-time). Synthesis and global placement set
