@@ -25,7 +25,7 @@ runs/route-release-congestion.png.
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
 | 1.2 | 1bd92cc (ECO script 625fbd3 on release 1.1's database, layout of run eco-release-1-2, section 4.4; patch 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
-| 1.3 | COMMIT13 (bench patch `eco/release_1_3.patch` on release 1.2's copy; RTL, netlists and layout of release 1.2) | `make signoff`, `make release-1.1`, `make release-1.2`, then `make release-1.3` | **not signed off**: the whole run was not run; lock, design, bench, mutants, coverage and the planted fault pass with `--only` (SIGNOFF PARTIAL, run bench-release-1-3) |
+| 1.3 | 4a56528 (bench patch `eco/release_1_3.patch` on release 1.2's copy; RTL, netlists and layout of release 1.2) | `make signoff`, `make release-1.1`, `make release-1.2`, then `make release-1.3` | **not signed off**: the whole run was not run; lock, design, bench, mutants, coverage and the planted fault pass with `--only` (SIGNOFF PARTIAL, run bench-release-1-3) |
 
 ## Release 1.0
 
