@@ -114,3 +114,19 @@ The whole sign-off run of release 1.3 needs release 1.2's database,
 netlists and GDS, which were not on the machine, and their rebuild takes
 about five hours. It was not run, so release 1.3 is not signed off. Release
 1.0's bench (``tb/``) is kept as released and still passes on the fault.
+
+6 CI
+====
+
+``.ci/run`` ran in a fresh clone of commit b963b0b with an empty HOME and no
+build folder, while the layout stages of release 1.0 ran beside it on the
+same machine::
+
+    function: passed in 622 s (SIGNOFF PARTIAL gauley_sch (not signed off): 4 passed)
+    delivered: passed in 1040 s (SIGNOFF PARTIAL gauley_sch-release_1_3 (not signed off): 5 passed)
+    place: passed in 1265 s (global_place: done in 828 s, peak memory 1868 MB)
+    ci: passed in 1386 s
+
+In the delivered job, ``faults`` passed in 218 s: ``credit_err_clear``
+caught by ``bench:run/test=credits``, first error at cycle 5121. Lock had
+nothing to compare, as the lock is outside the repository.

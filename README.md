@@ -404,7 +404,9 @@ about 34 minutes with the stage times measured in this session, and to about
 it would take other settings of synthesis or placement, and the CI flow is
 the flow of `make signoff`, which stays as it is so that `make signoff`
 rebuilds release 1.0 and release 1.1's ECO starts from that database. A run
-of `.ci/run` in a fresh clone of commit 1bd92cc, with an empty HOME and no
-build folder, passed in 1,379 s while a sign-off run of release 1.0 shared
-the machine; its job for release 1.2's function checks took 961 s, and
-lock had nothing to compare there, as the lock is outside the repository.
+of `.ci/run` in a fresh clone of commit b963b0b, with an empty HOME and no
+build folder, passed in 1,386 s while the layout stages of release 1.0 ran
+beside it; its job for release 1.3's function checks took 1,040 s, in which
+the planted CREDIT_ERR fault was caught by the `credits` run (`faults`, 218
+s), and lock had nothing to compare there, as the lock is outside the
+repository (run record bench-release-1-3, section 6).
