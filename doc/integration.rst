@@ -540,3 +540,10 @@ Port registers' clock, SS        mean 306.6 ps, skew 39.1   306.5 ps, 39.1 ps
 
 The port registers' arrivals moved by at most 0.1 ps, and
 ``handoff/insertion_delay.csv`` holds release 1.2's.
+
+13 Release 1.3
+==============
+
+Release 1.3 changes only the testbench (Gauley-SCH specification, section
+16). Its RTL, netlists, layout and views are those of release 1.2, so
+section 12 and the views in ``handoff/`` hold for it unchanged.
