@@ -370,8 +370,9 @@ The bench change is ``eco/release_1_3.patch``, which make applies after
 release 1.1's and 1.2's patches to a copy in ``build/release-1.3/src``. The
 targets are in ``eco/release_1_3.mk``, and the sign-off configuration
 ``signoff/gauley_sch-release_1_3.toml`` judges release 1.2's database,
-netlists and GDS with the same limits, ``[frozen]`` against release 1.2's
-database and the goals of section 16.2 of the specification. It also plants
+netlists and GDS with the same limits, release 1.2's ``[frozen]`` section
+against release 1.1's database and the goals of section 16.2 of the
+specification. It also plants
 a CREDIT_ERR fault as a ``[[fault]]`` entry, on which the bench must fail.
 The commands are::
 

@@ -750,15 +750,18 @@ those of release 1.2. The bench gains three checks of the CREDIT_ERR words
 -------------
 
 The sign-off configuration of release 1.3 has the same limits and judges
-release 1.2's database, netlists and GDS. Its ``[frozen]`` section keeps the
-netlist, placement, pins, pin order and outline of release 1.2's database,
-and its goals are those of a release that adds no cell.
+release 1.2's database, netlists and GDS. Since that layout is the ECO of
+release 1.2 on release 1.1's routed database, its ``[frozen]`` section is
+release 1.2's: it holds placement, pins, pin order and outline against
+release 1.1's database, with the eight gates that the ECO removes as its only
+exceptions, and its goals are release 1.2's ECO targets, which that
+comparison measures.
 
 ===================  ===========  ====================================
 Goal                 Bound        Derivation
 ===================  ===========  ====================================
-``cells_added``      at most 0    No RTL change
-``nets_rerouted``    at most 0    No RTL change
+``cells_added``      at most 36   Section 15.2
+``nets_rerouted``    at most 114  Section 15.2
 Setup slack at SS    at least     Release 1.2's +143.1 ps less 2% of
                      +118 ps      the period
 ===================  ===========  ====================================

@@ -69,3 +69,27 @@ gauley_sch-release_1_2,setup_slack_ns,0.143066
 gauley_sch-release_1_2,synth_cells,124937
 gauley_sch-release_1_2,timed_endpoints,95717
 gauley_sch-release_1_2,wire_length_um,1.03239e+06
+gauley_sch-release_1_3,bench_cycles,19052
+gauley_sch-release_1_3,bench_mc_heads_per_slot,16
+gauley_sch-release_1_3,bench_mc_heads_per_slot_model,16
+gauley_sch-release_1_3,bench_offoff_sched_latency_cycles,21
+gauley_sch-release_1_3,bench_offoff_uc90_carried_pct,100.13
+gauley_sch-release_1_3,bench_rewrite_ready_low_pct_quiet,1.72
+gauley_sch-release_1_3,bench_rewrite_ready_low_pct_writes,3.08
+gauley_sch-release_1_3,bench_ring_live_max,253
+gauley_sch-release_1_3,bench_sched_latency_cycles,21
+gauley_sch-release_1_3,bench_starvation_wait_slots,4
+gauley_sch-release_1_3,bench_uc90_carried_pct,100.1
+gauley_sch-release_1_3,cell_area_um2,17762.3
+gauley_sch-release_1_3,core_area_um2,49380.7
+gauley_sch-release_1_3,die_area_um2,53374.5
+gauley_sch-release_1_3,excepted_endpoints,4
+gauley_sch-release_1_3,exceptions,5
+gauley_sch-release_1_3,hold_slack_ns,0.002656
+gauley_sch-release_1_3,max_delays_ns,1.25
+gauley_sch-release_1_3,period_ns,1.25
+gauley_sch-release_1_3,power_mw,109.603
+gauley_sch-release_1_3,setup_slack_ns,0.143066
+gauley_sch-release_1_3,synth_cells,124401
+gauley_sch-release_1_3,timed_endpoints,95717
+gauley_sch-release_1_3,wire_length_um,1.03239e+06
