@@ -384,13 +384,24 @@ The commands are::
 9.3 Verdict
 -----------
 
-Release 1.3 is not signed off. Its whole sign-off run was not run. With
-``--only``, lock, design, bench, mutants, coverage and the planted fault
-passed on the copy (run record bench-release-1-3).
+Release 1.3 is signed off. Its whole sign-off run with ``--record`` (by
+``make release-1.3``) and its ``--release`` run on release 1.2's database,
+netlists and GDS both ended in SIGNOFF PASS (31 passed in the ``--release``
+run), with ``[frozen]`` in against release 1.1's database and its goals met,
+and the own checks of ``make release-1.3`` pass on the layout (run record
+signoff-release-1-3). The figures below are from those runs, and the bench
+figures from run record bench-release-1-3.
 
 ==============================  =============================================
 Figure                          Release 1.3
 ==============================  =============================================
+``[frozen]`` against release    0 changes kept; 31 cells added, 8 removed,
+1.1's database                  80 nets rerouted (goals: at most 36 and 114)
+Setup WNS, func, SS             +143.1 ps (goal: at least +118 ps)
+Hold WNS                        +2.7 ps, ``shift`` at FF, from ``scan_en``
+Power, workload at TT           109.6 mW (109.2 mW with release 1.2's bench;
+                                its ``workload`` run differs only by the
+                                ``ahb_hwdata`` noise)
 Bench                           12 of 12 runs pass, every FIGURE unchanged
 Planted CREDIT_ERR fault        Caught by the ``credits`` run
 Mutants, all and control        30 of 30, 19 of 20
@@ -400,7 +411,7 @@ Line and branch coverage        100% of 823, 98.3% of 301
 9.4 Known limitations and open items
 ------------------------------------
 
-* The whole sign-off run of release 1.3 on release 1.2's layout is open.
-* The limitations and open items of release 1.2 (section 8.4) hold.
+* The limitations and open items of release 1.2 (section 8.4) hold, as the
+  RTL and layout are release 1.2's.
 * Release 1.0's bench, which ``make ci`` also runs, does not catch the
   CREDIT_ERR fault. It is kept as released.

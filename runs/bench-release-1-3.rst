@@ -110,10 +110,10 @@ SIGNOFF PARTIAL with lock, design, bench, coverage and mutants passed
 5 Not run
 =========
 
-The whole sign-off run of release 1.3 needs release 1.2's database,
-netlists and GDS, which were not on the machine, and their rebuild takes
-about five hours. It was not run, so release 1.3 is not signed off. Release
-1.0's bench (``tb/``) is kept as released and still passes on the fault.
+The whole sign-off run of release 1.3, on release 1.2's rebuilt database,
+netlists and GDS, is not part of these runs; it is run record
+signoff-release-1-3. Release 1.0's bench (``tb/``) is kept as released and
+still passes on the fault.
 
 6 CI
 ====

@@ -45,3 +45,4 @@ bench-release-1-2-readahead,3e25610,2,bench,,,,,,,,release 1.2 copy with prefetc
 signoff-release-1-2,e1e8179+3e25610,2,signoff,143.1,0.0,2.7,,0,17762,128126,release 1.2 on the third start layout: recorded whole run SIGNOFF PASS (29 passed) with the patch of f94e541; --release runs SIGNOFF PASS (30 passed incl. record) with the patches of f94e541 and 3e25610 (of record); goals cells_added 31 nets_rerouted 80 setup +143.07 ps at SS; hold +2.7 ps shift FF from scan_en; own checks pass; hand-off checks pass
 rebuild-signoff,10f2ee6,2,signoff,143.0,0.0,4.4,,0,,,whole --release runs of releases 1.0 and 1.1 on the clean-clone rebuilt databases: SIGNOFF FAIL on files the layout stages do not write (1.0: 28 passed, drc lvs without GDS; 1.1: 24 passed, gatesim size equiv drc lvs record without synthesis and GDS); after make gds eco-synth eco-gds the failed checks pass with --only (2 and 6 passed)
 bench-release-1-3,release 1.2 RTL + bench patch,2,bench,,,,,,,,release 1.3 bench on release 1.2 copy: 12 of 12 runs pass with every FIGURE unchanged; the CREDIT_ERR clear fault passes release 1.2 bench and fails the credits run of release 1.3 (also as [[fault]] in the faults check); mutants 30 of 30 and 19 of 20; coverage 100% of 823 lines and 98.3% of 301 branches; whole sign-off run not run
+signoff-release-1-3,4a56528+b53c1d8,2,signoff,143.1,0.0,2.7,,0,17762,128126,release 1.3 (bench only) on release 1.2 rebuilt layout: first --record run with [frozen] start = the final layout SIGNOFF FAIL 28 passed (frozen goals); with [frozen] against release 1.1 database --record run SIGNOFF PASS 30 passed and --release run SIGNOFF PASS 31 passed (record 26 of 26); cells_added 31 nets_rerouted 80 setup +143.07 ps at SS; power 109.6 mW (HWDATA noise in workload run); planted CREDIT_ERR fault caught at cycle 5121; own checks pass

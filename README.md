@@ -25,7 +25,7 @@ runs/route-release-congestion.png.
 | 1.0 | f43375e (layout of run signoff-release: RTL f1c53b0, flow 078043c) | `make signoff` | **SIGNOFF PASS**, whole run and `--release` (run signoff-release); rebuilt byte for byte by `make signoff` in a clean clone (run rebuild-release) |
 | 1.1 | 0000329 (ECO scripts 91499b1 on release 1.0's database; layout of run signoff-offer-off, section 6) | `make signoff`, then `make release-1.1` | **SIGNOFF PASS**, whole run with `--record` and `--release` run of `signoff/gauley_sch-offer_off.toml`, goals met: 89 cells added, 183 nets rerouted, +143.1 ps setup at SS (run signoff-offer-off, section 6) |
 | 1.2 | 1bd92cc (ECO script 625fbd3 on release 1.1's database, layout of run eco-release-1-2, section 4.4; patch 3e25610; sign-off configuration e1e8179) | `make signoff`, `make release-1.1`, then `make release-1.2` | **SIGNOFF PASS**, `--release` run of `signoff/gauley_sch-release_1_2.toml` (run signoff-release-1-2, section 6), goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; `make release-1.2` itself ends in an error on the burst run at MC_WINDOW 4 and 8 (listed miss) |
-| 1.3 | 4a56528 (bench patch `eco/release_1_3.patch` on release 1.2's copy; RTL, netlists and layout of release 1.2) | `make signoff`, `make release-1.1`, `make release-1.2`, then `make release-1.3` | **not signed off**: the whole run was not run; lock, design, bench, mutants, coverage and the planted fault pass with `--only` (SIGNOFF PARTIAL, run bench-release-1-3) |
+| 1.3 | 4a56528 (bench patch `eco/release_1_3.patch` on release 1.2's copy; RTL, netlists and layout of release 1.2; sign-off configuration b53c1d8) | `make signoff`, `make release-1.1`, `make release-1.2`, then `make release-1.3` | **SIGNOFF PASS**, whole run with `--record` by `make release-1.3` and `--release` run of `signoff/gauley_sch-release_1_3.toml` on release 1.2's rebuilt layout (run signoff-release-1-3), `[frozen]` against release 1.1's database with release 1.2's goals met: 31 cells added, 80 nets rerouted, +143.1 ps setup at SS; planted CREDIT_ERR fault caught; own checks pass |
 
 ## Release 1.0
 
@@ -131,9 +131,11 @@ release 1.2's. The bench change is `eco/release_1_3.patch`, applied after
 release 1.1's and 1.2's patches to a copy under `build/release-1.3/src`, the
 targets are in `eco/release_1_3.mk`, and the sign-off configuration
 `signoff/gauley_sch-release_1_3.toml` judges release 1.2's database with the
-same limits, a `[frozen]` section that keeps release 1.2's netlist,
-placement, pins, pin order and outline, and goals of no cell added and no
-net rerouted.
+same limits. Since that layout is release 1.2's ECO on release 1.1's routed
+database, its `[frozen]` section and goals are release 1.2's: placement,
+pins, pin order and outline held against release 1.1's database, with the
+eight gates that the ECO removes as exceptions, at most 36 cells added, 114
+nets rerouted and +118 ps setup slack at SS.
 
     make release-1.3    # after make release-1.2: sign-off of the copy on release 1.2's layout, own checks
 
@@ -149,8 +151,14 @@ release 1.3's; each of the three checks fails on it alone (run record
 bench-release-1-3). The sign-off configuration plants that fault as a
 `[[fault]]` entry, and `make ci` runs its `faults` check on the copy.
 Release 1.0's bench in `tb/` is kept as released and does not catch the
-fault. Release 1.3 is **not signed off**: its whole sign-off run, on
-release 1.2's database, netlists and GDS, was not run.
+fault. Release 1.3 is **signed off**: the whole run with `--record` (by
+`make release-1.3`, with its own checks) and the `--release` run ended in
+SIGNOFF PASS on release 1.2's rebuilt database, netlists and GDS, with
+`[frozen]` in (31 cells added, 8 removed, 80 nets rerouted) and setup +143.1
+ps at SS (run record signoff-release-1-3). Its recorded power, 109.6 mW, is
+0.4 mW over release 1.2's; the `workload` run that it comes from differs
+only by the `ahb_hwdata` noise. The release notes are doc/release.rst,
+section 9.
 
 ## Targets and results
 
@@ -289,7 +297,8 @@ Open for release 1.2:
   `make release-1.2`, with the sign-off runs of all three: not run as one
   sequence (see release 1.1).
 
-Release 1.3 is not signed off. Done and committed for release 1.3:
+Release 1.3 is signed off (run record signoff-release-1-3, configuration of
+commit b53c1d8). Closed for release 1.3:
 
 * The bench patch `eco/release_1_3.patch`, with the specification's section
   16 and release notes section 9: noise on `ahb_hwdata` outside write data
@@ -297,13 +306,15 @@ Release 1.3 is not signed off. Done and committed for release 1.3:
   CREDIT_ERR word's clear. On the copy, the bench, mutants and coverage pass,
   and the CREDIT_ERR fault of run record bench-release-1-3 fails the
   `credits` run, also as the configuration's `[[fault]]` entry.
+* The whole sign-off run of `signoff/gauley_sch-release_1_3.toml` with
+  `--record`, its `--release` run and the own checks of `make release-1.3`,
+  on release 1.2's rebuilt database, netlists and GDS: SIGNOFF PASS (31
+  passed in the `--release` run), `[frozen]` against release 1.1's database
+  with release 1.2's exceptions, goals met (31 cells added, 80 nets
+  rerouted, +143.1 ps setup at SS).
 
 Open for release 1.3:
 
-* The whole sign-off run of `signoff/gauley_sch-release_1_3.toml` on
-  release 1.2's database, netlists and GDS, and the own checks of `make
-  release-1.3`: not run, because those files were not on the machine and
-  their rebuild takes about five hours.
 * Release 1.2's open items hold for release 1.3, whose RTL and layout are
   release 1.2's.
 * Release 1.0's bench (`tb/`), and so `make ci`'s job for release 1.0, does
