@@ -141,3 +141,13 @@ at cycle 5121 (CREDIT_ERR[0] reads 0x00000000, the model 0x00002000).
 * ``make release-1.3`` does not run release 1.2's burst run at MC_WINDOW 4
   and 8 or its read-ahead equivalence; release 1.2's results of those stand
   for the same RTL (run record signoff-release-1-2, section 6).
+
+6 CI
+====
+
+``.ci/run`` in a fresh clone of commit 4424257, with an empty HOME and no
+build folder, passed in 1,441 s. Its job for the delivered release (release
+1.3's configuration of commit b53c1d8 with ``--only``) passed in 1,085 s,
+SIGNOFF PARTIAL with 5 checks passed, the planted fault among them; the
+``[frozen]`` comparison is not among CI's checks, as CI has no routed
+database.

@@ -420,4 +420,7 @@ build folder, passed in 1,386 s while the layout stages of release 1.0 ran
 beside it; its job for release 1.3's function checks took 1,040 s, in which
 the planted CREDIT_ERR fault was caught by the `credits` run (`faults`, 218
 s), and lock had nothing to compare there, as the lock is outside the
-repository (run record bench-release-1-3, section 6).
+repository (run record bench-release-1-3, section 6). A run in a fresh
+clone of commit 4424257, after the release 1.3 configuration's `[frozen]`
+change, passed in 1,441 s, its delivered job in 1,085 s (run record
+signoff-release-1-3, section 6).
